@@ -1,0 +1,428 @@
+Nagano-DEP specification
+========================
+
+Nagano-DEP is the dual-energy preprocessing core of a rapid-kVp-switching CT
+data-acquisition ASIC, built in ASAP7 at 1.11 GHz. The X-ray tube switches
+voltage from one view to the next, and each detector module sends a channel's
+low- and high-energy samples back to back. The core has four identical slices,
+each serving 64 columns by 64 rows of channels, so a 1,024-column detector uses
+four chips. A slice scales each sample by the gain of its energy, takes a
+piecewise-quadratic log less the view's tube-output reference, pairs the two
+energies of a channel and evaluates a second-order bivariate polynomial for
+water and one for iodine. The top holds the register port, the view sequencer,
+the reference log and the bad-channel maps.
+
+The ports, registers and protocols are in :doc:`interface`. This page gives the
+arithmetic, the pipeline, the memories, the clocks and resets, and the
+floorplan.
+
+Number formats
+--------------
+
+A format Sm.f is signed two's complement with m integer bits and f fraction
+bits (1 + m + f bits in all). Um.f is unsigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - Sample x
+     - 24
+     - U24.0
+   * - Gain g
+     - 16
+     - U2.14
+   * - Scaled intensity I
+     - 24
+     - U24.0
+   * - Line integrals pL, pH and references
+     - 20
+     - S5.14, in base-2 log units
+   * - Basis coefficients a0 to a5
+     - 21
+     - S4.16
+   * - Basis values (water, iodine)
+     - 21
+     - S7.13
+
+The line integrals use log2, not the natural log. The factor ln 2 is folded into
+the basis coefficients by the host.
+
+Arithmetic
+----------
+
+All shifts of signed values below are arithmetic, so they round toward minus
+infinity. Saturation clamps to the format's range.
+
+Gain
+~~~~
+
+I = min((x · g + 2^13) >> 14, 2^24 − 1). A sample of 0xFFFFFF with a gain of
+0x4001 saturates to 2^24 − 1, so an air channel never wraps to a small
+intensity.
+
+Log
+~~~
+
+For I = 0, the line integral is the largest value, p = 2^19 − 1, whatever the
+reference. Otherwise:
+
+1. e is the position of the leading one of I (0 to 23), and the normalized
+   mantissa is n = I << (23 − e). Its fraction f is bits 22:0 of n.
+2. The segment s is bits 22:19 of n and the offset d is bits 18:7 (12 bits).
+3. With the segment's constants c0, c1 and c2 from the table below,
+   t = c1 + ((c2 · d) >> 12) and y = c0 + ((t · d) >> 12). y is log2(1 + f)
+   in units of 2^-18.
+4. log2(I) in S5.14 is L = (e << 14) + ((y + 8) >> 4).
+5. p = sat20(ref − L), where ref is the view's reference of the sample's
+   energy.
+
+Over every 24-bit intensity, L differs from the exact log2(I) by at most
+0.971 of its last bit (2^-14). Most of that is the truncation of d.
+
+The segment table is generated, with its error bound, by
+``model/log_table.py``, which also writes ``rtl/dep_log_table.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - c0
+     - c1
+     - c2
+   * - 0
+     - 1
+     - 23620
+     - −695
+   * - 1
+     - 22929
+     - 22232
+     - −618
+   * - 2
+     - 44546
+     - 20999
+     - −553
+   * - 3
+     - 64994
+     - 19895
+     - −497
+   * - 4
+     - 84392
+     - 18901
+     - −450
+   * - 5
+     - 102844
+     - 18001
+     - −409
+   * - 6
+     - 120438
+     - 17184
+     - −374
+   * - 7
+     - 137249
+     - 16437
+     - −342
+   * - 8
+     - 153345
+     - 15753
+     - −315
+   * - 9
+     - 168783
+     - 15123
+     - −291
+   * - 10
+     - 183616
+     - 14542
+     - −269
+   * - 11
+     - 197890
+     - 14003
+     - −250
+   * - 12
+     - 211644
+     - 13504
+     - −233
+   * - 13
+     - 224915
+     - 13038
+     - −217
+   * - 14
+     - 237736
+     - 12604
+     - −203
+   * - 15
+     - 250137
+     - 12197
+     - −191
+
+Basis polynomial
+~~~~~~~~~~~~~~~~
+
+For each material, with its coefficients a0 to a5 from the channel's column:
+
+B = a0 + a1·pL + a2·pH + a3·pL² + a4·pL·pH + a5·pH²
+
+is evaluated in two rounds as
+
+1. q3 = a3·pL, q4 = a4·pH, q5 = a5·pH (41-bit products with 30 fraction bits),
+   then s1 = a1 + ((q3 + 2^13) >> 14) + ((q4 + 2^13) >> 14) and
+   s2 = a2 + ((q5 + 2^13) >> 14), both with 16 fraction bits in 28 bits, which
+   cannot overflow;
+2. r1 = s1·pL and r2 = s2·pH (30 fraction bits), then
+   S = (a0 << 14) + r1 + r2 and B = sat21((S + 2^16) >> 17).
+
+The output word is ``{bad, B_iodine, B_water}``, where ``bad`` is 1 when either
+bad-channel map marks the channel.
+
+Pipeline
+--------
+
+Each register in the path from pin to pin is one cycle. Edge 0 captures the
+high-energy sample in the input port register, and the receiver captures the
+basis word at edge 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Stage
+     - Registers
+   * - top
+     - input port register, at the west edge
+     - 1
+   * - top
+     - sequencer tag (first of view, bad flag, stream position)
+     - 1
+   * - top
+     - wire stage above the slice
+     - 1
+   * - slice
+     - input register at the pins
+     - 1
+   * - slice
+     - gain: select the gain from the held word and multiply (two stages),
+       round and saturate
+     - 3
+   * - slice
+     - log: normalize, segment look-up, first multiply-add (two stages),
+       second multiply-add (two stages), subtract the reference and saturate
+     - 7
+   * - slice
+     - pair the low and high line integrals
+     - 1
+   * - slice
+     - basis: water round 1, iodine round 1 a cycle later, sums, round 2,
+       final sums, rounding and saturation
+     - 8
+   * - slice
+     - output register at the pins
+     - 1
+   * - top
+     - wire stage above the slice, wire stage toward the east edge, output
+       port register
+     - 3
+   * - total
+     - 
+     - 27
+
+Every stream passes the same number of registers and all slices are the same,
+so the latency is 27 for every channel. The limit is 28.
+
+Basis multipliers
+~~~~~~~~~~~~~~~~~
+
+The slice's size is set by ``BASIS_MULTIPLIERS`` (M), the number of multipliers
+in the basis product array. Each pair needs ten products, six in round 1 and
+four in round 2. The pair interval T is 2, 3 or 4 cycles for M = 5, 4 or 3. A
+multiplier that serves one pair does all of its products within T consecutive
+cycles, so pairs that start T or more cycles apart never meet on a multiplier.
+
+With M = 5, three multipliers of 21 × 20 bits do round 1, water in one cycle
+and iodine in the next, and two of 28 × 20 bits do round 2 three cycles later
+in the same way. Each multiplier has two pipeline stages. With M = 4 or 3 the
+multipliers are all 28 × 20 and the basis stage is longer; those values are
+kept in the RTL for trial synthesis and are not used in this revision.
+
+Gain prefetch
+~~~~~~~~~~~~~
+
+Gain word w of an energy is in the energy's SRAM w mod 2 at address w div 2.
+The slice holds the current gain word of each energy and the next one. When a
+channel's high-energy sample leaves the gain stage and the channel is the last
+of its word, the next word becomes current and the word after it is read from
+the other SRAM of the pair. A word lasts 16 cycles at full rate and its read
+takes 2, so a gain read adds no latency. When ``run`` rises, word 0 and word 1
+are read afresh. A map write that replaces a held word makes the slice read it
+again.
+
+Coefficients
+~~~~~~~~~~~~
+
+The slice reads the coefficient word of a channel's column when the
+channel's low-energy sample enters, and holds it until the pair is formed. At
+full rate the coefficient SRAM is read in every second cycle. Map accesses
+to it use the other cycles.
+
+Bad-channel maps
+~~~~~~~~~~~~~~~~
+
+The top reads a row of both bad maps for one stream at a time. Each stream
+holds the 64 bits of its current row of each map, and the next row. When a
+stream starts a row, it asks for the row after it, and a round-robin arbiter
+serves the four streams and the map loader within a few cycles. A row lasts at
+least 128 cycles, so the prefetch is always in time. When ``RUN`` rises the
+top reads row 0 once for all four streams.
+
+View sequencer
+~~~~~~~~~~~~~~
+
+For each stream the sequencer counts the energy, the column, the row and the
+view pairs. It tags the first sample of each view pair (``in_first``) and
+every sample with its channel's bad flag, and loads the stream's reference
+registers from entry ``VIEW_COUNT`` mod 16 of the reference log when it tags
+a first sample. The references reach the slice in the same cycle as that
+sample. The slice keeps them in a pending register and applies them when the
+tagged sample reaches the subtraction, so the last nine samples of the old view
+that are still in the log use the old reference.
+
+Start-up
+~~~~~~~~
+
+``RUN`` rising clears the positions, starts the slices' gain fetch of word 0
+and 1 and the top's fetch of bad-map row 0, and opens the input 16 cycles
+later. The fetches take fewer than 10 cycles, including the wire stage that
+carries ``run`` to the slices.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - Gain, low energy
+     - ``fakeram_256x128``
+     - 2 per slice
+     - 8 gains of 16 bits
+     - gain word w in SRAM w mod 2 at w div 2
+   * - Gain, high energy
+     - ``fakeram_256x128``
+     - 2 per slice
+     - 8 gains of 16 bits
+     - as above
+   * - Coefficients
+     - ``fakeram7_64x256``
+     - 1 per slice
+     - 12 coefficients of 21 bits
+     - column
+   * - Bad map, low and high
+     - ``fakeram7_64x256``
+     - 2 at the top
+     - 256 flags, one per core column
+     - row
+
+Each SRAM sits behind a wrapper (``dep_sram_256x128``, ``dep_sram_64x256``),
+the only module that names the macro. The kit ships no model of
+``fakeram7_64x256``, so the project has its own (``rtl/fakeram7_64x256.sv``).
+Both macros read one cycle after the address and ask for 50 ps of setup and hold
+on every input.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode func
+     - Mode shift
+     - Domain
+   * - ``clk``
+     - 900 ps
+     - 10 ns
+     - data path, sequencer, loader, SRAMs
+   * - ``reg_clk``
+     - 20 ns
+     - 10 ns
+     - register port only
+
+The register port crosses to ``clk`` by a four-phase level handshake. The
+request level and the acknowledge level each pass a two-flop synchronizer
+(``dep_sync``). Address, data and read data are held stable while the handshake
+is in progress, so they cross without synchronizers.
+
+Each reset is asserted asynchronously into a two-flop synchronizer of
+asynchronous-clear flops (``dep_reset_sync``), off the scan chains, and is used
+synchronously everywhere after it, because no ASAP7 scan flop has an
+asynchronous reset. The core's reset reaches each slice through a register in
+the top and a register at the slice's pin. In test mode the synchronizers are
+bypassed.
+
+Register banks that load rarely (gain words, row buffers, the reference log,
+staging words) are clocked through ``dep_clock_gate``, an integrated clock gate
+whose test enable is ``scan_en``.
+
+Scan
+----
+
+Every flop is a scan flop except the first stages of the synchronizers. Each
+chain stays in one clock domain and holds at most 1,200 flops. A slice has four
+chains. The core gives each slice chain and each of its own chains a
+``scan_in`` and ``scan_out`` pin.
+
+Partitions and floorplan
+------------------------
+
+.. code-block:: text
+
+    north: register port, clk, reg_clk, test pins
+   +------------------------------------------------------------------+
+   | in  | top strip: sequencer, bad-map SRAMs, reference log, loader, |
+   |ports| register port, wire stages above each slice                  |
+   +-----+------+--+-----------+--+-----------+--+-----------+--+-----+
+   | slice 0    |  | slice 1   |  | slice 2   |  | slice 3   |  | out |
+   |            |  |           |  |           |  |           |  |ports|
+   +------------+--+-----------+--+-----------+--+-----------+--+-----+
+    west: sample pins level with the strip     east: basis pins, middle
+
+The four slices stand side by side at the south, slice 0 at the west, with
+channels of at most 10 um between them. A top-level strip runs along the north
+edge and a narrow strip down the east edge. Every stream runs inside the top
+strip or over the slices on M6 and M7, so it crosses no partition.
+
+The first estimate of the outline is 450 x 231 um: slices of about 105 x 195 um
+(5 SRAMs of 7,174 um² in all, and about 3,700 um² of final cells at 53%),
+channels of 5 um, an east strip of 15 um, and a north strip of 36 um, set by the
+bad-map SRAMs turned to 46.8 x 33.25 um. Slice utilization (cells, taps and
+SRAMs over the slice core, on the final routed slice) must be 53% within one
+point. Because a point is only about 200 um², the slice core is sized from the
+predicted final area, and the outline follows from it.
+
+Inside a slice the gain SRAMs stand in columns along the west and east edges
+with their pins facing inward, the coefficient SRAM stands near the north centre
+facing the basis stage, and the data path runs south past the gain SRAMs and
+returns north to the basis stage and the output registers. All slice pins are
+on its north edge.
+
+Slices route on M1 to M5 and carry power on M1 to M5, with their supply pins on
+M5 straps. The top routes signals on M1 to M7 and carries power on M8 and M9
+straps, which drop to the slices' M5 pins and to its own rails. The static IR
+drop limit of 2% per rail is split into 0.6% inside a slice and 1.4% in the
+core's own grid, with every SRAM counted at 3 mW. SLVT cells are at most 25% of
+the cells at every level.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock enters at the north centre. The top's tree drives each slice's
+clock pin early by the slice's own insertion delay, as its timing view gives
+it, so that flops on the two sides of a partition boundary see nearly the same
+edge. The port registers at the west and east edges are balanced to each other.
+SRAM clock pins are taken off the macro tree and hung on the register tree
+about 50 ps early, because the SRAMs ask for 50 ps of hold on every input.
