@@ -1,0 +1,68 @@
+// Register port, reg_clk side
+
+module dep_core_reg_port (
+  input  logic        reg_clk,
+  input  logic        rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        request,
+  output logic        held_write,
+  output logic [15:0] held_address,
+  output logic [31:0] held_data,
+  input  logic        acknowledge,
+  input  logic [31:0] read_data
+);
+
+  logic acknowledge_synced;
+  logic raise;
+
+  dep_sync u_acknowledge_sync (
+    .clk (reg_clk),
+    .d   (acknowledge),
+    .q   (acknowledge_synced)
+  );
+
+  // Raise the request level only after the last round trip has closed
+  assign raise = reg_req && !reg_ack && !request && !acknowledge_synced;
+
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end
+    else if (acknowledge_synced) begin
+      request <= 1'b0;
+    end
+    else if (raise) begin
+      request <= 1'b1;
+    end
+  end
+
+  // Hold the access for the clk side while the request is up
+  always_ff @(posedge reg_clk) begin
+    if (raise) begin
+      held_write <= reg_we;
+      held_address <= reg_addr;
+      held_data <= reg_wdata;
+    end
+  end
+
+  // Acknowledge the host and hold the read data
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end
+    else if (request && acknowledge_synced) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= read_data;
+    end
+    else if (!reg_req) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+endmodule

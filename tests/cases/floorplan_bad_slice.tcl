@@ -1,0 +1,38 @@
+# Bad slice floorplan
+
+# Turn a gain SRAM the wrong way, move a basis pin to the west edge and drop
+# a cell into an SRAM keep-out, then save a copy for the floorplan check
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+
+foreach inst [$block getInsts] {
+  if {[string match *u_gain_low0.* [$inst getName]]} {
+    set sram $inst
+  }
+}
+$sram setPlacementStatus PLACED
+$sram setOrient R0
+$sram setPlacementStatus FIRM
+
+set pin [lindex [[$block findBTerm out_valid] getBPins] 0]
+set box [$pin getBBox]
+$pin setPlacementStatus PLACED
+foreach shape [$pin getBoxes] {
+  odb::dbBox_destroy $shape
+}
+odb::dbBox_create $pin [[ord::get_db_tech] findLayer M4] 0 [expr {100 * $scale}] \
+  [expr {$scale / 4}] [expr {100 * $scale + 24}]
+$pin setPlacementStatus FIXED
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![string match *TAPCELL* [[$inst getMaster] getName]]} {
+    set cell $inst
+    break
+  }
+}
+set sram_box [$sram getBBox]
+$cell setLocation [expr {[$sram_box xMax] + $scale / 2}] [expr {[$sram_box yMin] + 10 * $scale}]
+
+write_db $::env(BAD_DATABASE)
+puts "bad floorplan: wrote $::env(BAD_DATABASE)"
