@@ -144,8 +144,8 @@ first, so one view pair is 8,192 samples. The stream's column c is core column
 
 The samples of one stream may come in every cycle. With
 ``BASIS_MULTIPLIERS`` below 5 the slice's pair interval T is 3 or 4 cycles
-(see the plan), and the host must then start a channel (send its low-energy
-sample) no sooner than T cycles after the previous channel's start.
+(see the plan), and a channel's high-energy sample must then come at least T
+cycles after the previous channel's high-energy sample.
 
 The core accepts samples only while it is running (see Start-up and RUN). A
 sample that arrives while the core is not accepting is dropped and sets the
@@ -197,8 +197,11 @@ The port is a four-phase request and acknowledge interface on ``reg_clk``.
    access in the cycle after it sees ``reg_ack`` low.
 
 Every access is acknowledged, including one to an unmapped address: such a
-write has no effect and such a read returns zero. An access takes about five
-``reg_clk`` cycles. The request crosses to ``clk`` by a level handshake, so an
+write has no effect and such a read returns zero. Writes to the read-only
+registers (``SLICE_STATUS``, ``VIEW_COUNT``, ``ID``) have no effect. At 50 MHz
+``reg_ack`` rises in the fourth ``reg_clk`` cycle after ``reg_req``, and a whole
+access takes about six ``reg_clk`` cycles. ``reg_rdata`` is defined only while
+``reg_ack`` is high after a read. The request crosses to ``clk`` by a level handshake, so an
 access is done in the ``clk`` domain exactly once per request, and its
 acknowledgement comes back only after it has been done.
 
@@ -345,6 +348,9 @@ the first samples of the next with the next one.
 Start-up and RUN
 ~~~~~~~~~~~~~~~~
 
+If the write of ``CTRL`` executes in ``clk`` cycle c, ``CTRL.RUN`` reads
+back its new value from cycle c + 1.
+
 ``CTRL.RUN`` rising resets every stream's position to row 0, column 0, low
 energy, and its view count to zero, makes each slice fetch gain word 0 of both
 energies afresh and makes the top fetch row 0 of both bad maps. The core
@@ -354,7 +360,7 @@ acknowledgement of that write reaches ``reg_ack`` at least two ``reg_clk``
 cycles (more than 40 ``clk`` cycles) later, every sample sent after
 ``reg_ack`` rises for the write is accepted.
 
-``CTRL.RUN`` falling stops acceptance at once. Samples already accepted are
+``CTRL.RUN`` falling stops acceptance from cycle c + 1. Samples already accepted are
 processed and delivered. Load the maps with ``RUN`` clear, then set it.
 
 Resets
@@ -394,7 +400,11 @@ Reset of one domain alone:
   access that is pending when ``rst_n`` is asserted is held, not acknowledged,
   until the reset ends, and is then done once on the reset state. An access that
   was done but whose acknowledgement had not yet crossed is acknowledged
-  normally.
+  normally. A slice map part is an exception: if the reset comes in the two
+  cycles between the slice's staging (or SRAM write) and the top's registering
+  of the slice's acknowledgement, the part is staged again after the reset. If
+  that part had completed a word, the word is in the SRAM and the lone part in
+  the staging sets ``STAGE_ERROR`` when a part for another word follows.
 - ``reg_rst_n`` alone: ``reg_ack`` falls and any access in flight is abandoned
   on the ``reg_clk`` side. If it had already been done in the ``clk`` domain it
   stays done. The ``clk`` domain, the data path and ``RUN`` are not affected. An
@@ -509,7 +519,11 @@ functional port is registered next to its pin. ``clk``, ``scan_en`` and
 
 The map port is four-phase like the register port: the top holds ``map_we``,
 ``map_addr`` and ``map_wdata`` with ``map_req`` high until ``map_ack`` is
-high, then lowers ``map_req``, and the slice lowers ``map_ack``. The slice
+high, then lowers ``map_req``, and the slice lowers ``map_ack``. A part that
+does not complete a word is acknowledged two cycles after the slice's pin
+register sees ``map_req``. A part that completes a word, and a read, take three
+cycles or more, because the data path has priority on the SRAMs.
+``map_rdata`` is defined only while ``map_ack`` is high after a read. The slice
 samples ``ref_low`` and ``ref_high`` into a pending register with a sample that
 has ``in_first`` set, and applies them when that sample reaches the
 subtraction. The top presents the new references no later than the sample

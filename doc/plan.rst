@@ -241,9 +241,37 @@ cycles, so pairs that start T or more cycles apart never meet on a multiplier.
 
 With M = 5, three multipliers of 21 × 20 bits do round 1, water in one cycle
 and iodine in the next, and two of 28 × 20 bits do round 2 three cycles later
-in the same way. Each multiplier has two pipeline stages. With M = 4 or 3 the
-multipliers are all 28 × 20 and the basis stage is longer; those values are
-kept in the RTL for trial synthesis and are not used in this revision.
+in the same way. Each multiplier is a radix-4 Booth array whose operand is
+recoded in the register stage before it. Its first stage leaves the product as
+a sum and a carry, and the stage after it adds them. With M = 4 or 3 the
+multipliers are all 28 × 20 and the basis stage is longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - Pair interval
+     - Basis stages
+     - Slice registers
+     - Core latency
+   * - 5
+     - 2
+     - 8
+     - 21
+     - 27
+   * - 4
+     - 3
+     - 10
+     - 23
+     - 29
+   * - 3
+     - 4
+     - 10
+     - 23
+     - 29
+
+With 4 or 3 multipliers the latency is over its limit of 28, so only M = 5
+meets the targets. The other values are kept in the RTL for trial synthesis.
 
 Gain prefetch
 ~~~~~~~~~~~~~
@@ -254,16 +282,20 @@ channel's high-energy sample leaves the gain stage and the channel is the last
 of its word, the next word becomes current and the word after it is read from
 the other SRAM of the pair. A word lasts 16 cycles at full rate and its read
 takes 2, so a gain read adds no latency. When ``run`` rises, word 0 and word 1
-are read afresh. A map write that replaces a held word makes the slice read it
-again.
+are read afresh, and they are in place three cycles after the slice's pin
+register sees ``run``. A map write that replaces a held word makes the slice
+read it again: the read is issued in the cycle after the write and the word
+register loads a cycle later.
 
 Coefficients
 ~~~~~~~~~~~~
 
 The slice reads the coefficient word of a channel's column when the
-channel's low-energy sample enters, and holds it until the pair is formed. At
-full rate the coefficient SRAM is read in every second cycle. Map accesses
-to it use the other cycles.
+channel's low-energy line integral enters the pair stage, so the read costs no
+latency. The pair stage hands the basis stage the water coefficients in the
+pair's cycle and the iodine coefficients a cycle later. At full rate the
+coefficient SRAM is read in every second cycle. Map accesses to it use the
+other cycles.
 
 Bad-channel maps
 ~~~~~~~~~~~~~~~~

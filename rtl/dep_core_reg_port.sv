@@ -19,6 +19,7 @@ module dep_core_reg_port (
 
   logic acknowledge_synced;
   logic raise;
+  logic request_level;
 
   dep_sync u_acknowledge_sync (
     .clk (reg_clk),
@@ -27,19 +28,24 @@ module dep_core_reg_port (
   );
 
   // Raise the request level only after the last round trip has closed
-  assign raise = reg_req && !reg_ack && !request && !acknowledge_synced;
+  assign raise = reg_req && !reg_ack && !request_level && !acknowledge_synced;
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      request <= 1'b0;
+      request_level <= 1'b0;
     end
     else if (acknowledge_synced) begin
-      request <= 1'b0;
+      request_level <= 1'b0;
     end
     else if (raise) begin
-      request <= 1'b1;
+      request_level <= 1'b1;
     end
   end
+
+  // Hold the request low while reset is asserted. The reset is asserted
+  // asynchronously, so at power-up the clk side never sees the register's
+  // random value, even before reg_clk has ticked.
+  assign request = request_level && rst_n;
 
   // Hold the access for the clk side while the request is up
   always_ff @(posedge reg_clk) begin
