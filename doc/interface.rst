@@ -200,8 +200,10 @@ Every access is acknowledged, including one to an unmapped address: such a
 write has no effect and such a read returns zero. Writes to the read-only
 registers (``SLICE_STATUS``, ``VIEW_COUNT``, ``ID``) have no effect. At 50 MHz
 ``reg_ack`` rises in the fourth ``reg_clk`` cycle after ``reg_req``, and a whole
-access takes about six ``reg_clk`` cycles. ``reg_rdata`` is defined only while
-``reg_ack`` is high after a read. The request crosses to ``clk`` by a level handshake, so an
+access takes about six ``reg_clk`` cycles. ``reg_rdata`` is valid while
+``reg_ack`` is high after a read. After a write it still shows the data of the
+last read, or is unknown if there was no read since power-up, and it is zero
+while ``reg_rst_n`` is asserted. The request crosses to ``clk`` by a level handshake, so an
 access is done in the ``clk`` domain exactly once per request, and its
 acknowledgement comes back only after it has been done.
 

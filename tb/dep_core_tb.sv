@@ -140,6 +140,8 @@ module dep_core_tb;
   logic host_release = 1'b0;
   logic host_read_failed = 1'b0;
   logic [31:0] host_rdata = '0;
+  logic [31:0] last_read_data = '0;
+  logic last_read_known = 1'b0;
   longint host_start = 0;
   longint host_cycles = 0;
 
@@ -341,6 +343,7 @@ module dep_core_tb;
       if (host_state != HOST_IDLE) begin
         host_state = HOST_IDLE;
         host_abandoned = 1'b1;
+        last_read_known = 1'b0;
         host_done = 1'b1;
       end
       if (reg_posedges - reg_reset_posedges >= reg_reset_judge) begin
@@ -367,6 +370,13 @@ module dep_core_tb;
         HOST_REQUEST: begin
           if (reg_ack === 1'b1) begin
             check_read();
+            // after a write the port still shows the last read's data
+            if (host_we && last_read_known && reg_rdata !== last_read_data)
+              fail($sformatf("write to %h: reg_rdata %h changed from the last read's %h", host_addr, reg_rdata, last_read_data));
+            if (!host_we) begin
+              last_read_data = reg_rdata;
+              last_read_known = 1'b1;
+            end
             host_rdata = reg_rdata;
             host_state = HOST_RELEASE;
             host_lower = 1'b1;
