@@ -1,7 +1,8 @@
 # Bad slice floorplan
 
 # Turn a gain SRAM the wrong way, move a basis pin to the west edge and drop
-# a cell into an SRAM keep-out, then save a copy for the floorplan check
+# the placement blockage of the SRAM's keep-out, then save a copy for the
+# floorplan check
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
@@ -16,23 +17,22 @@ $sram setOrient R0
 $sram setPlacementStatus FIRM
 
 set pin [lindex [[$block findBTerm out_valid] getBPins] 0]
-set box [$pin getBBox]
 $pin setPlacementStatus PLACED
 foreach shape [$pin getBoxes] {
   odb::dbBox_destroy $shape
 }
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M4] 0 [expr {100 * $scale}] \
   [expr {$scale / 4}] [expr {100 * $scale + 24}]
-$pin setPlacementStatus FIXED
+$pin setPlacementStatus FIRM
 
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![string match *TAPCELL* [[$inst getMaster] getName]]} {
-    set cell $inst
-    break
+set sram_box [$sram getBBox]
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  if {[$area xMin] <= [$sram_box xMin] && [$area xMax] >= [$sram_box xMax]
+      && [$area yMin] <= [$sram_box yMin] && [$area yMax] >= [$sram_box yMax]} {
+    odb::dbBlockage_destroy $blockage
   }
 }
-set sram_box [$sram getBBox]
-$cell setLocation [expr {[$sram_box xMax] + $scale / 2}] [expr {[$sram_box yMin] + 10 * $scale}]
 
 write_db $::env(BAD_DATABASE)
 puts "bad floorplan: wrote $::env(BAD_DATABASE)"

@@ -1,0 +1,98 @@
+# dep_core constraints of both modes
+
+# In shift mode both clocks run at 10 ns, and every port gets half of the
+# shift cycle outside.
+if {$mode eq "func"} {
+  set core_period 900
+  set register_period 20000
+} else {
+  set core_period 10000
+  set register_period 10000
+}
+
+# Core clock
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Register port clock
+create_clock -name reg_clk -period $register_period [get_ports reg_clk]
+set_clock_uncertainty -setup 27 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Widen the derate of the bad-map SRAMs, which have only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# Test pins
+set test_level [expr {$mode eq "func" ? 0 : 1}]
+# Scan enable is 0 in func and 1 in shift
+set_case_analysis $test_level [get_ports scan_en]
+# Test mode is 0 in func and 1 in shift
+set_case_analysis $test_level [get_ports test_mode]
+
+# Drivers and loads
+set_port_environment
+set core_clock [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# Sample streams, west edge
+set samples [get_ports {sample*_valid sample*_data[*]}]
+set_input_delay {*}$core_clock -max [expr {$mode eq "func" ? 315 : $core_period / 2}] $samples
+set_input_delay {*}$core_clock -min 0 $samples
+
+# Basis streams, east edge
+set basis [get_ports {basis*_valid basis*_data[*]}]
+set_output_delay {*}$core_clock -max [expr {$mode eq "func" ? 360 : $core_period / 2}] $basis
+set_output_delay {*}$core_clock -min 0 $basis
+
+# Register port, north edge
+set register_budget [expr {$mode eq "func" ? 8000 : $register_period / 2}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_clock -max $register_budget $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set_output_delay {*}$register_clock -max $register_budget $register_outputs
+set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# Resets
+if {$mode eq "func"} {
+  # Both resets are asserted asynchronously into their synchronizers, so only
+  # the wires to the two stages are bounded, to one core clock period
+  set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+  # The synchronizers release the resets, so the wires have no hold requirement
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+} else {
+  # With the synchronizers bypassed in test mode, the resets are plain inputs
+  set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports rst_n]
+  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+  set_input_delay {*}$register_clock -max [expr {$register_period / 2}] [get_ports reg_rst_n]
+  set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+}
+
+# Clock domain crossings. The register port reaches the core clock by a
+# four-phase handshake whose request and acknowledge pass dep_sync, while
+# address and data stay unchanged. Every crossing wire is bounded to one core
+# clock period, so held data always settles before the synchronized level.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The handshake, not the clock edge, orders the crossing, so it has no hold requirement
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The handshake, not the clock edge, orders the crossing, so it has no hold requirement
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Scan chains: bits 0 to 18 shift on the core clock and bit 19 on the register port clock
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_in]
+set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register_clock -max [expr {$register_period / 2}] [get_ports {scan_in[19]}]
+set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$register_clock -max [expr {$register_period / 2}] [get_ports {scan_out[19]}]
+set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[19]}]

@@ -1,0 +1,5 @@
+# dep_core functional mode
+
+set mode func
+source constraints/common.sdc
+source constraints/dep_core.sdc

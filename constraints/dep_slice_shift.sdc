@@ -1,0 +1,5 @@
+# dep_slice scan shift mode
+
+set mode shift
+source constraints/common.sdc
+source constraints/dep_slice.sdc

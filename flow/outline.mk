@@ -1,0 +1,20 @@
+# Outlines of both levels (um)
+
+calc = $(if $(1),$(shell awk 'BEGIN { printf "%.3f", $(1) }'))
+
+# Slice, sized from its predicted final area as the plan's floorplan section
+# derives it: 4,314 um2 of placed cells grown by ROUTE_GROWTH, 86 um2 of taps
+# and 7,174 um2 of SRAMs make 11,789 um2, which is 53% of a 112.34 x 197.84 um
+# core
+SLICE_WIDTH = 114.5
+SLICE_HEIGHT = 200.0
+SLICE_MARGIN = 1.08
+
+# Core: four slices in a row with channels, an east strip, and a north strip
+# that holds the turned bad-map SRAMs
+CHANNEL = 5.0
+EAST_STRIP = 15.0
+NORTH_STRIP = 36.0
+CORE_MARGIN = 1.08
+CORE_WIDTH = $(call calc,4 * $(SLICE_WIDTH) + 3 * $(CHANNEL) + $(EAST_STRIP) + 2 * $(CORE_MARGIN))
+CORE_HEIGHT = $(call calc,$(SLICE_HEIGHT) + $(NORTH_STRIP) + 2 * $(CORE_MARGIN))
