@@ -30,3 +30,23 @@ name = "dep_slice"
 lef = "build/dep_slice/views/dep_slice.lef"
 gds = "build/dep_slice/6_final.gds"
 lib = { slow = "build/dep_slice/views/dep_slice_slow.lib", typical = "build/dep_slice/views/dep_slice_typ.lib", fast = "build/dep_slice/views/dep_slice_fast.lib" }
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["sample*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "rst_n", "reg_rst_n", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["basis*", "reg_ack", "reg_rdata*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]

@@ -24,3 +24,28 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/fakeram7_64x256.sv"]
+
+[[timing.port]]
+name = ["in_*", "ref_*", "rst_n", "run", "map_req", "map_we", "map_error_clear", "map_addr*", "map_wdata*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["map_ack", "map_rdata*", "map_error", "out_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["in_*", "ref_*", "rst_n", "run", "map_req", "map_we", "map_error_clear", "map_addr*", "map_wdata*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["map_ack", "map_rdata*", "map_error", "out_*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

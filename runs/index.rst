@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, on the placed
+database with estimated parasitics and ideal clocks. Area is the area of the
+placed standard cells and taps, without SRAMs and slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - 1
+     - slice
+     - detailed placement
+     - −508.9
+     - −134,550
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`001-slice-first-placement`
+   * - 2
+     - slice
+     - detailed placement
+     - −95.9
+     - −23,053
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`001-slice-first-placement`
+   * - 3
+     - slice
+     - synthesis, 3 to 5 multipliers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,140 to 3,997
+     - :doc:`002-trial-synthesis`
+   * - 4
+     - slice
+     - detailed placement
+     - +12.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 4,396
+     - :doc:`003-placement-met`
+   * - 5
+     - core
+     - detailed placement
+     - +37.1
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 2,206
+     - :doc:`003-placement-met`
