@@ -436,11 +436,28 @@ SRAMs over the slice core, on the final routed slice) must be 53% within one
 point. Because a point is only about 200 um², the slice core is sized from the
 predicted final area, and the outline follows from it.
 
+The outline used for placement is derived as follows. The slice's placed
+cells take 4,314 um², which grow by an assumed 5% to the routed slice, and its
+taps take 86 um² and its SRAMs 7,174 um². That is 11,789 um², or 53.0% of a
+112.34 x 197.84 um core, so the slice is 114.5 x 200 um with a 1.08 um margin.
+The core is four slices, three channels of 5 um, an east strip of 15 um and a
+margin of 1.08 um on each side, 490.16 um wide, and a slice height plus a north
+strip of 36 um and the margins, 238.16 um tall, a ratio of 2.06. The 5% growth
+is an estimate until a routed slice measures it.
+
 Inside a slice the gain SRAMs stand in columns along the west and east edges
 with their pins facing inward, the coefficient SRAM stands near the north centre
 facing the basis stage, and the data path runs south past the gain SRAMs and
 returns north to the basis stage and the output registers. All slice pins are
-on its north edge.
+on its north edge, in the middle 60% of it, so that the core's bad-map SRAMs
+can stand above the channels.
+
+Every functional slice port is registered next to its pin, and the core drives
+and receives it from its wire-stage registers right above the slice. The core
+side of such a path is a clock-to-output of about 60 ps at SS and a buffered
+wire of at most about 50 um, well under 200 ps. Each side of the boundary is
+given half of the period: the slice's ports have 450 ps of input and output
+delay in ``func`` and 5 ns in ``shift``, with minima of 0.
 
 Slices route on M1 to M5 and carry power on M1 to M5, with their supply pins on
 M5 straps. The top routes signals on M1 to M7 and carries power on M8 and M9

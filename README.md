@@ -28,10 +28,10 @@ numbers refer to [runs/index.rst](runs/index.rst).
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | not yet timed with a clock tree | | open |
 | Throughput | a basis pair every 2 cycles | 2 cycles (`FIGURE pair_interval_cycles`) | bench `workload` | met in RTL |
 | Latency | at most 28 cycles, fixed | 27 on every word of every run | bench, all runs | met in RTL |
-| Slice utilization | 53% within 1 point | 52.8% predicted at global placement | 4 | open: measured on the routed slice |
+| Slice utilization | 53% within 1 point | 53.03% predicted at global placement (CI run of `9561588`) | 4 | open: measured on the routed slice |
 | Outline | about 2:1 | 490.2 x 238.2 um (2.06) | 5 | placed |
 | Channels between slices | at most 10 um | 5 um | 5 | placed |
-| SLVT share | at most 25% of cells | slice 16.95%, core 0% (placed) | 4, 5 | open: final layout |
+| SLVT share | at most 25% of cells | slice 1 cell of 33,576, core 0% (placed) | 4, 5 | open: final layout |
 | Static IR drop | 2% per rail (0.6% slice, 1.4% core) | not yet run | | open |
 | Cells | slice 50,000, core 18,000 (twice the plan) | slice 32,749, core 10,617 (synthesized) | 3 | met |
 
@@ -41,15 +41,38 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 [doc/interface.rst](doc/interface.rst)), the review table
 ([doc/design_review.rst](doc/design_review.rst)), the RTL of both levels at full
 size, the reference model, the self-checking testbench (nine runs, all passing
-at both levels), mutants (core 30 of 30 and 19 of 20 caught before the
-`reg_rdata` check was added, which catches the one survivor), the constraints
-of both modes, and the flow through placement of both levels with placed
-timing met at SS.
+at both levels), mutants (CI run of `9561588`: core 30 of 30 and 20 of 20
+caught, slice 28 of 30 and 18 of 20), the constraints of both modes, and the
+flow through placement of both levels with placed timing met at SS.
+`BASIS_MULTIPLIERS` stays at 5: three multipliers come nearest the planned
+25,000 cells (24,767 against 32,749) but miss the throughput and latency
+targets, as [runs/002-trial-synthesis.rst](runs/002-trial-synthesis.rst)
+shows.
 
 Open, each in [signoff/pending](signoff/pending) once the full sign-off run
 exists: the clock trees, routing, GDS and hand-off views; every layout, timing,
 power and deck check of `signoff`; scan stitching and the scan shift
 simulation; flat timing; the clock-path slew script; IR drop; the I/O ECO.
+
+## Known weaknesses
+
+- Four slice mutants survive the bench (CI run of `9561588`). The reset of
+  the log's valid bits (`dep_slice_log.sv`) is redundant, because a reset of the
+  minimum length flushes the log into stages that are held in reset. A flipped
+  bit of the log's column delay (`stage_column[n-1]`) and a slower map
+  acknowledge (`map_request` in `dep_slice_map.sv`) change nothing that legal
+  traffic shows. The slice's own decode of `SLICE_STATUS` at 0x1FFF is never
+  reached, because the top answers that address from `map_error` without asking
+  the slice; that is unused logic in the slice, to be removed or used.
+- A slice map part is staged twice when `rst_n` comes in the two cycles before
+  the top registers the slice's acknowledgement (see the interface, Resets).
+- The bench loads the gains of only the first and last quarter of the
+  channels in its workload run, and checks data there; the middle half is
+  checked for timing and latency only. View references are exercised for
+  entries 0 to 2.
+- The four-state reset simulation covers one reset order and clock phase.
+- The slice outline assumes 5% growth from placement to routing; no routed
+  slice has measured it yet.
 
 ## Using the repository
 
