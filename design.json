@@ -69,7 +69,10 @@
       "+test=sweep_reg +reg_ns=20 +reg_phase_ns=5.2",
       "+test=sweep_both +reg_ns=20 +reg_phase_ns=11.9",
       "+test=sweep_fast +reg_ns=0.55 +reg_phase_ns=0.29",
-      "+test=mixed +reg_ns=3.1 +reg_phase_ns=1.37"
+      "+test=mixed +reg_ns=3.1 +reg_phase_ns=1.37",
+      "+test=reset_timing +reg_ns=3.7 +reg_phase_ns=1.13",
+      "+test=start_error +reg_ns=20 +reg_phase_ns=6.1",
+      "+test=views +reg_ns=1.7 +reg_phase_ns=0.41"
     ]
   },
   "spec": "doc/plan.rst",

@@ -147,10 +147,14 @@ The samples of one stream may come in every cycle. With
 (see the plan), and a channel's high-energy sample must then come at least T
 cycles after the previous channel's high-energy sample.
 
-The core accepts samples only while it is running (see Start-up and RUN). A
-sample that arrives while the core is not accepting is dropped and sets the
-stream's ``DROPPED`` bit in ``STATUS``. Position counting starts again at row 0
-column 0, low energy, each time ``CTRL.RUN`` rises.
+A sample belongs to the ``clk`` cycle that begins at the rising edge that
+captures it, and the core accepts or drops it by its state in that cycle. The
+core accepts samples only while it is running (see Start-up and RUN). A sample
+that arrives while the core is not accepting is dropped and sets the stream's
+``DROPPED`` bit in ``STATUS``. Position counting starts again at row 0 column 0,
+low energy, each time ``CTRL.RUN`` rises, and counts accepted samples only, so
+a stream must be idle while the core starts. ``START_ERROR`` reports a stream
+that was not (see Start-up and RUN).
 
 Basis streams
 -------------
@@ -203,8 +207,8 @@ registers (``SLICE_STATUS``, ``VIEW_COUNT``, ``ID``) have no effect. At 50 MHz
 access takes about six ``reg_clk`` cycles. ``reg_rdata`` is valid while
 ``reg_ack`` is high after a read. After a write it still shows the data of the
 last read, or is unknown if there was no read since power-up, and it is zero
-while ``reg_rst_n`` is asserted. The request crosses to ``clk`` by a level handshake, so an
-access is done in the ``clk`` domain exactly once per request, and its
+while the port is in reset (see Resets). The request crosses to ``clk`` by a
+level handshake, so an access is done in the ``clk`` domain exactly once per request, and its
 acknowledgement comes back only after it has been done.
 
 Register map
@@ -260,8 +264,8 @@ zero and are ignored on a write.
      - ``STATUS``
      - read, write 1 to clear
      - Bits 3:0 ``STAGE_ERROR`` of slices 3 to 0, bit 4 ``STAGE_ERROR`` of the
-       bad maps, bits 11:8 ``DROPPED`` of streams 3 to 0, bit 16 ``ACCEPTING``
-       (read only)
+       bad maps, bits 11:8 ``DROPPED`` of streams 3 to 0, bits 15:12
+       ``START_ERROR`` of streams 3 to 0, bit 16 ``ACCEPTING`` (read only)
    * - 0xA004 + k
      - ``VIEW_COUNT[k]``
      - read
@@ -311,8 +315,8 @@ A read returns the part from the SRAM. It does not look at or change the
 staging, so a part that is staged but not yet written reads as the old
 contents.
 
-Writing 1 to a ``STATUS`` error bit clears it. A bit that is set again in the
-same cycle as its clear stays set.
+Writing 1 to a ``STATUS`` bit other than ``ACCEPTING`` clears it. A bit that
+is set again in the same cycle as its clear stays set.
 
 Maps during processing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -328,10 +332,17 @@ disturb the data path.
   flight may use either.
 - Coefficients: a slice reads a column's coefficient word once per channel. A
   channel whose read comes after the write uses the new word.
-- Bad maps: each stream holds the current row and prefetches the next. A
-  write takes effect for a stream from the next fetch of that row after the
-  write is acknowledged. Write the bad maps with ``RUN`` clear, or for rows that
-  are not held, to be sure of the outcome.
+- Bad maps: each stream holds its current row and prefetches the next. The
+  write of a row into its SRAM, in ``clk`` cycle w, also refreshes every copy
+  of that row that a stream holds, including a fetch of the row that is in
+  flight. A channel's bad flag is the one looked up for its high-energy
+  sample. If that sample is accepted in cycle w + 2 or later the channel gets
+  the new bit, if it is accepted before cycle w it gets the old bit, and in
+  cycles w and w + 1 it may get either. The ``clk`` domain raises its
+  acknowledgement of the row's last part at the end of cycle w, and the
+  acknowledgement takes more than 40 ``clk`` cycles to reach ``reg_ack``, so
+  every sample accepted after ``reg_ack`` rises for the last part gets the new
+  bit.
 - Reference log: see below.
 
 View references
@@ -355,12 +366,28 @@ back its new value from cycle c + 1.
 
 ``CTRL.RUN`` rising resets every stream's position to row 0, column 0, low
 energy, and its view count to zero, makes each slice fetch gain word 0 of both
-energies afresh and makes the top fetch row 0 of both bad maps. The core
-accepts samples from the 16th ``clk`` cycle after the cycle in which the write
-of ``RUN`` takes effect, and ``STATUS.ACCEPTING`` then reads 1. Because the
+energies afresh and makes the top fetch row 0 of both bad maps. If the write
+that sets ``RUN`` executes in cycle c, the core accepts samples from cycle
+c + 16, and ``STATUS.ACCEPTING`` reads 1 from then on. Because the
 acknowledgement of that write reaches ``reg_ack`` at least two ``reg_clk``
 cycles (more than 40 ``clk`` cycles) later, every sample sent after
 ``reg_ack`` rises for the write is accepted.
+
+Every stream must be idle from before the write that sets ``RUN`` until
+``STATUS.ACCEPTING`` reads 1, or ``reg_ack`` rises for that write, and must
+then start with the first sample of a view pair (row 0, column 0, low energy).
+A sample of stream k in cycles c + 1 to c + 15, while ``RUN`` is 1 and the core
+is not yet accepting, is dropped and sets both ``DROPPED[k]`` and
+``START_ERROR[k]``. ``START_ERROR[k]`` tells the host that stream k broke the
+rule, so the positions of its later samples, and with them their gains,
+coefficients, bad flags and references, may be misaligned. To recover, clear
+``RUN``, wait until the streams are idle, clear ``START_ERROR`` and set ``RUN``
+again. A write of 1 while ``RUN`` is already set starts nothing and opens no
+such window.
+
+The same rule applies to a start after ``rst_n`` alone. ``RUN`` is clear after
+the reset, so a sample that arrives before the write of ``RUN`` is dropped and
+sets only ``DROPPED``. Stop the streams before you set ``RUN`` again.
 
 ``CTRL.RUN`` falling stops acceptance from cycle c + 1. Samples already accepted are
 processed and delivered. Load the maps with ``RUN`` clear, then set it.
@@ -368,9 +395,19 @@ processed and delivered. Load the maps with ``RUN`` clear, then set it.
 Resets
 ------
 
-Each clock domain has its own reset. A reset is asserted asynchronously at its
-pin and released through a two-flop synchronizer in its domain. In test mode
-the synchronizers are bypassed.
+Each clock domain has its own reset. The pin may change at any time, and a
+synchronizer in the domain asserts and releases the domain's reset only at
+rising edges of the domain's clock, so every flop sees it change on the same
+edge. Counting the rising edges of that clock after the pin changes, the reset
+takes effect at edge 3 after the pin falls, the first edge at which the logic
+is reset. After the pin rises the logic is still reset at edge 4 and runs from
+edge 5. Each of these comes one edge later when the pin changes too close to
+an edge. In test mode the synchronizers are
+bypassed and the logic takes the pin's level at each edge.
+
+The outputs of a domain therefore clear at edge 3 or 4 after its pin falls.
+Until then ``basis<k>_valid`` can still deliver words, and ``reg_ack`` and
+``reg_rdata`` keep their values.
 
 .. list-table::
    :header-rows: 1
@@ -390,30 +427,35 @@ the synchronizers are bypassed.
      - Everything in the ``clk`` domain
      - 4 ``reg_clk`` cycles
 
-The minimum lengths cover the synchronizer, the registered copy of the reset in
-each slice and the round trip of the register crossing.
+A pin held low over N rising edges of its clock keeps the domain's logic in
+reset for at least N + 1 edges. The plan derives from this that ``rst_n`` needs
+two ``clk`` edges and ``reg_rst_n`` two ``reg_clk`` edges, so both minimum
+lengths above hold with margin.
 
 Reset of one domain alone:
 
-- ``rst_n`` alone, in mid-traffic: samples in flight are dropped and no basis
-  word comes out for them. Samples are dropped, and ``DROPPED`` is not set,
-  while ``rst_n`` is asserted. After it ends, ``RUN`` is clear, so samples are
-  dropped (and set ``DROPPED``) until the host sets ``RUN`` again. A register
-  access that is pending when ``rst_n`` is asserted is held, not acknowledged,
-  until the reset ends, and is then done once on the reset state. An access that
+- ``rst_n`` alone, in mid-traffic: samples still in flight when the reset
+  takes effect are dropped and no basis word comes out for them. Samples are
+  dropped, and ``DROPPED`` is not set, while the core is in reset. After that
+  ``RUN`` is clear, so samples are dropped (and set ``DROPPED``) until the host
+  sets ``RUN`` again. A register access that the ``clk`` domain has not
+  finished when the reset takes effect is held, not acknowledged, until the
+  core leaves reset, and is then done once on the reset state. An access that
   was done but whose acknowledgement had not yet crossed is acknowledged
-  normally. A slice map part is an exception: if the reset comes in the two
-  cycles between the slice's staging (or SRAM write) and the top's registering
-  of the slice's acknowledgement, the part is staged again after the reset. If
-  that part had completed a word, the word is in the SRAM and the lone part in
-  the staging sets ``STAGE_ERROR`` when a part for another word follows.
-- ``reg_rst_n`` alone: ``reg_ack`` falls and any access in flight is abandoned
-  on the ``reg_clk`` side. If it had already been done in the ``clk`` domain it
-  stays done. The ``clk`` domain, the data path and ``RUN`` are not affected. An
-  access may start in the first ``reg_clk`` cycle after the reset ends.
+  normally. A slice map part is an exception: if the reset takes effect in the
+  two cycles between the slice's staging (or SRAM write) and the top's
+  registering of the slice's acknowledgement, the part is staged again after
+  the reset. If that part had completed a word, the word is in the SRAM and the
+  lone part in the staging sets ``STAGE_ERROR`` when a part for another word
+  follows.
+- ``reg_rst_n`` alone: ``reg_ack`` falls when the port's reset takes effect,
+  and any access in flight is abandoned on the ``reg_clk`` side. If it had
+  already been done in the ``clk`` domain it stays done. The ``clk`` domain,
+  the data path and ``RUN`` are not affected.
 
-No port accepts a transfer while the logic behind it is in reset. The first
-access after either reset may come in the first cycle after it ends.
+No port accepts a transfer while the logic behind it is in reset. The host may
+raise ``reg_req`` in the first ``reg_clk`` cycle after a reset pin rises, and
+the access then waits until the logic behind the port has left reset.
 
 Slice ports
 -----------
@@ -529,9 +571,9 @@ cycles or more, because the data path has priority on the SRAMs.
 samples ``ref_low`` and ``ref_high`` into a pending register with a sample that
 has ``in_first`` set, and applies them when that sample reaches the
 subtraction. The top presents the new references no later than the sample
-with ``in_first`` and holds them for the whole view pair. ``in_bad`` is the same
-for both samples of a channel, and the slice reports the high-energy sample's
-flag.
+with ``in_first`` and holds them for the whole view pair. The slice reports the
+high-energy sample's ``in_bad``. The two samples of a channel carry the same
+flag unless a bad-map write refreshes the row between them.
 
 The slice counts its own position from ``run`` rising. A sample is low energy
 when it is the even one since ``run`` rose, and the channel number steps after

@@ -301,11 +301,23 @@ Bad-channel maps
 ~~~~~~~~~~~~~~~~
 
 The top reads a row of both bad maps for one stream at a time. Each stream
-holds the 64 bits of its current row of each map, and the next row. When a
-stream starts a row, it asks for the row after it, and a round-robin arbiter
-serves the four streams and the map loader within a few cycles. A row lasts at
-least 128 cycles, so the prefetch is always in time. When ``RUN`` rises the
-top reads row 0 once for all four streams.
+holds the union of the two maps for its 64 columns, for its current row and for
+the next row. When a stream starts a row, it asks for the row after it, and a
+round-robin arbiter serves the four streams and the map loader within a few
+cycles. A row lasts at least 128 cycles, so the prefetch is always in time.
+When ``RUN`` rises the top reads row 0 once for all four streams.
+
+The loader writes a whole row into one map in one SRAM cycle, w, and in the
+same cycle reads that row of the other map. In cycle w + 1 the top forms the
+new union, the written map's row coming from the staging word, and loads it at
+the end of that cycle into every buffer that holds the row after that edge:
+the next-row buffer of each stream whose next row it is, and the current-row
+buffer of each stream whose current row it is or becomes at that edge. A fetch
+of the row that is in flight was read from the SRAM either after the write,
+and then returns the new row, or before it, and then lands by the end of
+cycle w, before the refresh. The sequencer tags a sample with the bit of the
+current-row buffer in the cycle that accepts it, so every sample accepted from
+cycle w + 2 on has the new bit, and every sample accepted before w the old one.
 
 View sequencer
 ~~~~~~~~~~~~~~
@@ -325,7 +337,10 @@ Start-up
 ``RUN`` rising clears the positions, starts the slices' gain fetch of word 0
 and 1 and the top's fetch of bad-map row 0, and opens the input 16 cycles
 later. The fetches take fewer than 10 cycles, including the wire stage that
-carries ``run`` to the slices.
+carries ``run`` to the slices. The positions count accepted samples only, so a
+stream that sends in the 15 cycles before the input opens has its samples
+dropped and every later sample at the wrong position. The sequencer's drop
+signal in a cycle with ``RUN`` set marks this in ``STATUS.START_ERROR``.
 
 Memories
 --------
@@ -389,12 +404,63 @@ request level and the acknowledge level each pass a two-flop synchronizer
 (``dep_sync``). Address, data and read data are held stable while the handshake
 is in progress, so they cross without synchronizers.
 
-Each reset is asserted asynchronously into a two-flop synchronizer of
-asynchronous-clear flops (``dep_reset_sync``), off the scan chains, and is used
-synchronously everywhere after it, because no ASAP7 scan flop has an
-asynchronous reset. The core's reset reaches each slice through a register in
-the top and a register at the slice's pin. In test mode the synchronizers are
-bypassed.
+Each reset pin drives a synchronizer in its own domain (``dep_reset_sync``).
+Its first two stages are asynchronous-reset flops (``DFFASRHQNx1``) off the
+scan chains. The pin clears stage 1 and sets stage 2 at once, and after the pin
+rises a 1 passes through them in two edges. Two plain flops follow (``u_stage3``
+and ``u_stage4``, scan flops), and stage 4 drives the domain's reset, so the
+reset is asserted and released at rising edges of the domain's clock and every
+flop sees it change on the same edge. Stage 3 samples the asynchronous set of
+stage 2, so it can go metastable when the pin falls, and stage 4 gives it a
+cycle to resolve. The reset is used synchronously everywhere, because no ASAP7
+scan flop has an asynchronous reset. The core's reset reaches each slice
+through a register in the top and a register at the slice's pin. In test mode
+the synchronizers are bypassed.
+
+The register port's request level is gated by stage 2 of the ``reg_clk``
+synchronizer, which is asserted as soon as ``reg_rst_n`` falls. At power-up the
+``clk`` side therefore never sees the random state of the request register,
+even before ``reg_clk`` has ticked.
+
+Number the rising edges of a domain's clock from the first one after the pin
+changes. Stage 3 takes the asserted stage 2 at edge 1, or at edge 2 if the pin
+fell within its setup time, so the logic is reset from edge 3 (or 4). Stage 1
+loads its 1 at edge 1 after the pin rises, or at edge 2 if the pin rose within
+its recovery time, and stage 4 releases the reset three edges later, so the logic
+is still reset at edge 4 (or 5) and runs from the edge after. A pin held low
+over N edges, numbered 1 to N from its fall, therefore resets the logic from
+edge 4 at the latest to edge N + 4 at the earliest, which is at least N + 1
+edges.
+
+The shortest resets that work follow from these cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Requirement
+     - Edges of reset in the logic
+     - Pin edges
+   * - ``rst_n``
+     - Every flop of the top and of the slices is reset once. The slices are
+       reset two edges after the top, so the top must still be in reset when
+       they are, or its output wire stages pass on a slice output from before
+       the reset.
+     - 3
+     - 2
+   * - ``reg_rst_n``
+     - The request register is cleared, at edge 4 at the latest, before stage 2
+       lets the request through, after edge N + 2 at the earliest. ``reg_ack``
+       and ``reg_rdata`` are cleared once.
+     - 3
+     - 2
+
+The register crossing adds nothing. Its request and acknowledge are levels, the
+``clk`` side keeps its acknowledge through its reset while the request is up,
+and a ``reg_rst_n`` of even two ``reg_clk`` edges holds the request low far
+longer than the two ``clk`` edges that its synchronizer needs. The interface's
+16 ``clk`` cycles and 4 ``reg_clk`` cycles therefore hold with margin and are
+kept.
 
 Register banks that load rarely (gain words, row buffers, the reference log,
 staging words) are clocked through ``dep_clock_gate``, an integrated clock gate
@@ -403,10 +469,11 @@ whose test enable is ``scan_en``.
 Scan
 ----
 
-Every flop is a scan flop except the first stages of the synchronizers. Each
-chain stays in one clock domain and holds at most 1,200 flops. A slice has four
-chains. The core gives each slice chain and each of its own chains a
-``scan_in`` and ``scan_out`` pin.
+Every flop is a scan flop except the first stage of each ``dep_sync`` and the
+two asynchronous-reset stages of each ``dep_reset_sync``. Each chain stays in
+one clock domain and holds at most 1,200 flops. A slice has four chains. The
+core gives each slice chain and each of its own chains a ``scan_in`` and
+``scan_out`` pin.
 
 Partitions and floorplan
 ------------------------
@@ -428,22 +495,25 @@ channels of at most 10 um between them. A top-level strip runs along the north
 edge and a narrow strip down the east edge. Every stream runs inside the top
 strip or over the slices on M6 and M7, so it crosses no partition.
 
-The first estimate of the outline is 450 x 231 um: slices of about 105 x 195 um
-(5 SRAMs of 7,174 um² in all, and about 3,700 um² of final cells at 53%),
-channels of 5 um, an east strip of 15 um, and a north strip of 36 um, set by the
-bad-map SRAMs turned to 46.8 x 33.25 um. Slice utilization (cells, taps and
-SRAMs over the slice core, on the final routed slice) must be 53% within one
-point. Because a point is only about 200 um², the slice core is sized from the
-predicted final area, and the outline follows from it.
+The bad-map SRAMs stand upright (33.25 x 46.8 um) at the top of the north
+strip, above the channels between slices 0 and 1 and between slices 2 and 3,
+with their pins facing the middle of the strip. Every SRAM keeps R0, R180, MX
+or MY. A quarter turn is not allowed, because every transistor on the die must
+keep the same gate direction, and the abstract of an SRAM carries no devices
+that DRC or LVS would catch. The north strip is therefore 50 um tall: 46.8 um of
+SRAM, a 2 um keep-out above the slices and a row to spare. Slice utilization
+(cells, taps and SRAMs over the slice core, on the final routed slice) must be
+53% within one point. Because a point is only about 200 um², the slice core is
+sized from the predicted final area, and the outline follows from it.
 
 The outline used for placement is derived as follows. The slice's placed
 cells take 4,314 um², which grow by an assumed 5% to the routed slice, and its
 taps take 86 um² and its SRAMs 7,174 um². That is 11,789 um², or 53.0% of a
 112.34 x 197.84 um core, so the slice is 114.5 x 200 um with a 1.08 um margin.
 The core is four slices, three channels of 5 um, an east strip of 15 um and a
-margin of 1.08 um on each side, 490.16 um wide, and a slice height plus a north
-strip of 36 um and the margins, 238.16 um tall, a ratio of 2.06. The 5% growth
-is an estimate until a routed slice measures it.
+margin of 1.08 um on each side, 490.16 um wide, and a slice height plus the
+north strip of 50 um and the margins, 252.16 um tall, a ratio of 1.94. The 5%
+growth is an estimate until a routed slice measures it.
 
 Inside a slice the gain SRAMs stand in columns along the west and east edges
 with their pins facing inward, the coefficient SRAM stands near the north centre

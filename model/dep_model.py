@@ -161,7 +161,6 @@ class Stream:
         self.position = 0
         self.views = 0
         self.reference = (0, 0)
-        self.rows = {}
         self.low = None
 
 
@@ -177,6 +176,7 @@ class DepCore:
     def reset_core(self):
         self.run = False
         self.dropped = [False] * STREAMS
+        self.start_error = [False] * STREAMS
         self.refs = [[0, 0] for _ in range(REF_ENTRIES)]
         self.slice_staging = [Staging() for _ in range(STREAMS)]
         self.bad_staging = Staging()
@@ -192,9 +192,14 @@ class DepCore:
         for k in range(STREAMS):
             value |= int(self.slice_staging[k].error) << k
             value |= int(self.dropped[k]) << (8 + k)
+            value |= int(bool(self.start_error[k])) << (12 + k)
         value |= int(self.bad_staging.error) << 4
         value |= int(self.run) << 16
         return value
+
+    def status_unknown(self):
+        """STATUS bits that depend on timing the model does not follow."""
+        return sum(1 << (12 + k) for k in range(STREAMS) if self.start_error[k] is None)
 
     def write(self, address, data):
         data &= MASK32
@@ -235,6 +240,8 @@ class DepCore:
                     self.slice_staging[k].error = False
                 if data >> (8 + k) & 1:
                     self.dropped[k] = False
+                if data >> (12 + k) & 1:
+                    self.start_error[k] = False
             if data >> 4 & 1:
                 self.bad_staging.error = False
 
@@ -280,11 +287,15 @@ class DepCore:
         return ((words[0] | words[1]) >> (COLUMNS * k)) & ((1 << COLUMNS) - 1)
 
     def start(self):
-        for k, stream in enumerate(self.streams):
+        for stream in self.streams:
             stream.position = 0
             stream.views = 0
             stream.low = None
-            stream.rows = {0: self.bad_row(k, 0)}
+
+    def early_sample(self, k):
+        """A sample while RUN is set and the input is not yet open."""
+        self.dropped[k] = True
+        self.start_error[k] = True
 
     def sample(self, k, value):
         """Feed one sample. Returns ('drop',), ('low',) or ('pair', word); word is None where a map is unknown."""
@@ -297,8 +308,6 @@ class DepCore:
         row, column = divmod(channel, COLUMNS)
         if position == 0:
             stream.reference = tuple(self.refs[stream.views % REF_ENTRIES])
-        if position & 1 == 0 and column == 0:
-            stream.rows[(row + 1) % ROWS] = self.bad_row(k, (row + 1) % ROWS)
         stream.position = (position + 1) % VIEW_SAMPLES
         if stream.position == 0:
             stream.views = (stream.views + 1) & 0xFFFF
@@ -312,7 +321,8 @@ class DepCore:
             stream.low = (line, coefficient_word)
             return ("low",)
         low_line, coefficient_word = stream.low
-        bad_bits = stream.rows.get(row)
+        # bad-map writes also refresh the rows that a stream holds, so the flag is the map's at the high-energy sample
+        bad_bits = self.bad_row(k, row)
         if None in (low_line, line, coefficient_word, bad_bits):
             return ("pair", None)
         return ("pair", pair_word((bad_bits >> column) & 1, low_line, line, coefficient_word))
@@ -360,6 +370,33 @@ def self_check():
     assert core.status() & 1 and core.read(0x1FFF) == 1
     core.write(STATUS, 1)
     assert core.status() == 0
+
+    print("checking start errors")
+    core.write(CTRL, 1)
+    core.early_sample(2)
+    assert core.status() == 0x1_4400
+    core.write(STATUS, 0x4000)
+    assert core.status() == 0x1_0400
+    core.early_sample(1)
+    core.reset_core()
+    assert core.status() == 0
+
+    print("checking bad-map writes during a view")
+    core.write(CTRL, 1)
+    for energy in (0, 1):
+        for row in range(ROWS):
+            for j in range(8):
+                core.write((BAD_HIGH if energy else BAD_LOW) + 8 * row + j, 0)
+    for k in range(STREAMS):
+        core.gain[k] = [{w: 0x4000_4000_4000_4000_4000_4000_4000_4000 for w in range(GAIN_WORDS)} for _ in (0, 1)]
+        core.coef[k] = {c: 0 for c in range(COLUMNS)}
+    for _ in range(2 * 3):
+        core.sample(0, 100)
+    core.write(BAD_LOW + 0, 1 << 5)
+    for j in range(1, 8):
+        core.write(BAD_LOW + j, 0)
+    results = [core.sample(0, 100) for _ in range(2 * 3)]
+    assert [r[1] >> 42 for r in results if r[0] == "pair"] == [0, 0, 1]
     assert core.read(ID) == CHIP_ID
     print("model self-check passed")
 

@@ -35,6 +35,7 @@ module dep_core (
 
   logic             core_rst_n;
   logic             register_port_rst_n;
+  logic             register_port_early_rst_n;
   logic             slice_rst_n;
   logic             slice_run;
 
@@ -86,17 +87,19 @@ module dep_core (
 
   // Reset synchronizers
   dep_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (),
+    .rst_n_out   (core_rst_n)
   );
 
   dep_reset_sync u_reg_reset_sync (
-    .clk       (reg_clk),
-    .rst_n_in  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (register_port_rst_n)
+    .clk         (reg_clk),
+    .rst_n_in    (reg_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_early (register_port_early_rst_n),
+    .rst_n_out   (register_port_rst_n)
   );
 
   // Register the reset and RUN toward the slices
@@ -109,6 +112,7 @@ module dep_core (
   dep_core_reg_port u_reg_port (
     .reg_clk      (reg_clk),
     .rst_n        (register_port_rst_n),
+    .early_rst_n  (register_port_early_rst_n),
     .reg_req      (reg_req),
     .reg_we       (reg_we),
     .reg_addr     (reg_addr),

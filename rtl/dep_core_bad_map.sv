@@ -31,12 +31,18 @@ module dep_core_bad_map (
   logic [5:0]   return_owner;
   logic         low_enable;
   logic         high_enable;
+  logic         low_write;
+  logic         high_write;
   logic         write_enable;
   logic [5:0]   sram_address;
   logic         swap;
+  logic         refresh;
+  logic         refresh_high;
+  logic [5:0]   refresh_row;
   logic [255:0] low_word;
   logic [255:0] high_word;
   logic [255:0] read_word;
+  logic [255:0] fetched_bad;
   logic         checking;
   logic         part_valid;
   logic         word_ready;
@@ -82,21 +88,26 @@ module dep_core_bad_map (
     end
   end
 
-  // Register the SRAM inputs
+  // Register the SRAM inputs. A write also reads the row of the other map,
+  // so that the row buffers can take the whole new row.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner <= '0;
       low_enable <= 1'b0;
       high_enable <= 1'b0;
-      write_enable <= 1'b0;
+      low_write <= 1'b0;
+      high_write <= 1'b0;
     end
     else begin
       owner <= {run_start, grant};
-      low_enable <= run_start || grant[3:0] != '0 || (grant[LOADER] && !access_address[9]);
-      high_enable <= run_start || grant[3:0] != '0 || (grant[LOADER] && access_address[9]);
-      write_enable <= grant[LOADER] && access_write;
+      low_enable <= run_start || grant[3:0] != '0 || (grant[LOADER] && (access_write || !access_address[9]));
+      high_enable <= run_start || grant[3:0] != '0 || (grant[LOADER] && (access_write || access_address[9]));
+      low_write <= grant[LOADER] && access_write && !access_address[9];
+      high_write <= grant[LOADER] && access_write && access_address[9];
     end
   end
+
+  assign write_enable = low_write || high_write;
 
   always_ff @(posedge clk) begin
     sram_address <= grant_row;
@@ -105,7 +116,7 @@ module dep_core_bad_map (
   dep_sram_64x256 u_bad_low (
     .clk   (clk),
     .ce    (low_enable),
-    .we    (write_enable),
+    .we    (low_write),
     .addr  (sram_address),
     .wdata (word_data),
     .rdata (low_word)
@@ -114,7 +125,7 @@ module dep_core_bad_map (
   dep_sram_64x256 u_bad_high (
     .clk   (clk),
     .ce    (high_enable),
-    .we    (write_enable),
+    .we    (high_write),
     .addr  (sram_address),
     .wdata (word_data),
     .rdata (high_word)
@@ -125,12 +136,24 @@ module dep_core_bad_map (
     if (!rst_n) begin
       return_owner <= '0;
       swap <= 1'b0;
+      refresh <= 1'b0;
     end
     else begin
       return_owner <= {owner[START], owner[LOADER] && !write_enable, owner[3:0]};
       swap <= return_owner[START];
+      refresh <= write_enable;
     end
   end
+
+  always_ff @(posedge clk) begin
+    refresh_high <= high_write;
+    refresh_row <= sram_address;
+  end
+
+  // Take the union of both maps for the row on the SRAM outputs. After a
+  // write the written map's row comes from the staging word, because the
+  // macro returns the old contents.
+  assign fetched_bad = refresh ? word_data | (refresh_high ? low_word : high_word) : low_word | high_word;
 
   // Ask for the next row whenever a stream starts a row
   always_ff @(posedge clk) begin
@@ -142,36 +165,41 @@ module dep_core_bad_map (
     end
   end
 
-  // Row buffers of each stream
+  // Row buffers of each stream, holding the union of the two maps
   for (genvar stream = 0; stream < 4; stream++) begin : streams
+    logic        next_match;
+    logic        current_match;
     logic        next_clock;
     logic        current_clock;
-    logic [63:0] next_low;
-    logic [63:0] next_high;
+    logic [63:0] next_bad;
     logic [63:0] current_bad;
+
+    // Refresh every buffer that holds the written row after this edge. A
+    // row end moves the next row into the current buffer at the same edge,
+    // so the current buffer then takes the new row instead.
+    assign next_match = refresh && refresh_row == stream_row[stream] + 6'd1;
+    assign current_match = refresh && refresh_row == (row_end[stream] ? stream_row[stream] + 6'd1 : stream_row[stream]);
 
     dep_clock_gate u_next_gate (
       .clk         (clk),
-      .enable      (return_owner[stream] || return_owner[START]),
+      .enable      (return_owner[stream] || return_owner[START] || next_match),
       .test_enable (scan_en),
       .gated_clk   (next_clock)
     );
 
     always_ff @(posedge next_clock) begin
-      next_low <= low_word[64*stream +: 64];
-      next_high <= high_word[64*stream +: 64];
+      next_bad <= fetched_bad[64*stream +: 64];
     end
 
     dep_clock_gate u_current_gate (
       .clk         (clk),
-      .enable      (swap || row_end[stream]),
+      .enable      (swap || row_end[stream] || current_match),
       .test_enable (scan_en),
       .gated_clk   (current_clock)
     );
 
-    // Keep only the union of the two maps for the current row
     always_ff @(posedge current_clock) begin
-      current_bad <= next_low | next_high;
+      current_bad <= current_match ? fetched_bad[64*stream +: 64] : next_bad;
     end
 
     assign bad_row[stream] = current_bad;

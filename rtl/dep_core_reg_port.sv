@@ -3,6 +3,7 @@
 module dep_core_reg_port (
   input  logic        reg_clk,
   input  logic        rst_n,
+  input  logic        early_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -42,10 +43,12 @@ module dep_core_reg_port (
     end
   end
 
-  // Hold the request low while reset is asserted. The reset is asserted
-  // asynchronously, so at power-up the clk side never sees the register's
-  // random value, even before reg_clk has ticked.
-  assign request = request_level && rst_n;
+  // Hold the request low with the synchronizer's second stage, which is
+  // asserted at once. At power-up the clk side then never sees the register's
+  // random value, even before reg_clk has ticked. That stage is released two
+  // reg_clk edges before rst_n, and a reset of the minimum length has cleared
+  // the register by then.
+  assign request = request_level && early_rst_n;
 
   // Hold the access for the clk side while the request is up
   always_ff @(posedge reg_clk) begin

@@ -69,11 +69,12 @@ module dep_core_registers (
   logic          write_strobe;
   logic          ctrl_write;
   logic          status_write;
-  logic [11:0]   status_clear;
+  logic [15:0]   status_clear;
   logic [31:0]   local_value;
   logic [31:0]   result;
   logic [3:0]    warmup;
   logic [3:0]    dropped;
+  logic [3:0]    start_error;
   logic          bad_error;
 
   dep_sync u_request_sync (
@@ -189,7 +190,7 @@ module dep_core_registers (
       local_value[0] = run;
     end
     if (status_address) begin
-      local_value = {15'd0, accepting, 4'd0, dropped, 3'd0, bad_error, map_error};
+      local_value = {15'd0, accepting, start_error, dropped, 3'd0, bad_error, map_error};
     end
     if (view_address) begin
       local_value[15:0] = view_count[access_address[1:0]];
@@ -219,7 +220,7 @@ module dep_core_registers (
   assign status_write = write_strobe && status_address;
   assign reference_write = write_strobe && reference_area;
   assign reference_read = execute && !access_write && reference_area;
-  assign status_clear = status_write ? access_data[11:0] : '0;
+  assign status_clear = status_write ? access_data[15:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,15 +247,19 @@ module dep_core_registers (
     end
   end
 
-  // Sticky status bits, where a new event wins over a clear
+  // Sticky status bits, where a new event wins over a clear. A sample
+  // dropped while RUN is set came in the start-up cycles, so it also marks a
+  // start error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped <= '0;
+      start_error <= '0;
       bad_error <= 1'b0;
       map_error_clear <= '0;
     end
     else begin
       dropped <= (dropped & ~status_clear[11:8]) | dropped_pulse;
+      start_error <= (start_error & ~status_clear[15:12]) | (dropped_pulse & {4{run}});
       bad_error <= (bad_error && !status_clear[4]) || bad_error_pulse;
       map_error_clear <= status_clear[3:0];
     end

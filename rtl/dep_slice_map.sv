@@ -39,7 +39,6 @@ module dep_slice_map (
   state_t       state;
   logic         is_gain;
   logic         is_coef;
-  logic         is_status;
   logic [1:0]   gain_sram;
   logic [7:0]   gain_word_address;
   logic [2:0]   part;
@@ -61,7 +60,6 @@ module dep_slice_map (
   // Decode the part address
   assign is_gain = ~map_address[12];
   assign is_coef = map_address[12:9] == 4'b1000;
-  assign is_status = map_address == 13'h1FFF;
   assign gain_sram = {map_address[11], map_address[2]};
   assign gain_word_address = map_address[10:3];
   assign part = is_gain ? {1'b0, map_address[1:0]} : map_address[2:0];
@@ -181,7 +179,7 @@ module dep_slice_map (
 
   always_ff @(posedge clk) begin
     if (start && !map_write) begin
-      map_read_data <= {31'd0, is_status & map_error};
+      map_read_data <= '0;
     end
     else if (state == CAPTURE) begin
       map_read_data <= is_gain ? gain_part : coef_part;

@@ -11,6 +11,9 @@ module dep_core_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int ACCESS_LIMIT = 40000;
   localparam int MISSING_SLACK = 8;
+  localparam int RESET_FIRST_EDGE = 3;
+  localparam int RESET_LAST_EDGE = 4;
+  localparam real EDGE_SLACK = 0.01;
 
   // case script operations
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -27,6 +30,8 @@ module dep_core_tb;
   localparam logic [7:0] OP_INTERVAL = 8'h0C;
   localparam logic [7:0] OP_FILL = 8'h0D;
   localparam logic [7:0] OP_LOAD = 8'h0E;
+  localparam logic [7:0] OP_TIMING = 8'h0F;
+  localparam logic [7:0] OP_JOIN = 8'h10;
   localparam logic [7:0] OP_WATCHDOG = 8'h11;
   localparam logic [7:0] OP_END = 8'hFF;
 
@@ -121,6 +126,16 @@ module dep_core_tb;
   longint release_posedges = 0;
   logic monitor_on = 1'b0;
   int core_judge = 1;
+  logic [191:0] background_command = '0;
+  logic background_reset = 1'b0;
+
+  // output timing
+  logic timing_checks = 1'b0;
+  logic reg_hold_check = 1'b0;
+  logic reset_ack = 1'b0;
+  logic [31:0] reset_rdata = '0;
+  realtime clk_rise = 0.0;
+  realtime reg_rise = 0.0;
 
   // register host
   typedef enum logic [1:0] {HOST_IDLE, HOST_REQUEST, HOST_RELEASE} host_state_t;
@@ -142,6 +157,7 @@ module dep_core_tb;
   logic [31:0] host_rdata = '0;
   logic [31:0] last_read_data = '0;
   logic last_read_known = 1'b0;
+  logic follow_alternative = 1'b0;
   longint host_start = 0;
   longint host_cycles = 0;
 
@@ -158,6 +174,7 @@ module dep_core_tb;
     logic        measure;
     logic        optional;
     logic        at_request;
+    logic        loose;
   } segment_t;
 
   segment_t segment_ring [4][SEGMENTS];
@@ -169,6 +186,8 @@ module dep_core_tb;
   int segment_time [4];
   logic high_next [4];
   logic hit_by_reset [4];
+  logic loose [4];
+  int loose_words [4];
   int pair_count [4];
   longint last_high_capture [4];
   logic last_high_known [4];
@@ -194,6 +213,7 @@ module dep_core_tb;
   int signature_base [4];
   int signature_low = 4096;
   int signature_high = 0;
+  logic signature_inside = 1'b0;
   logic flights_empty = 1'b1;
 
   // generators shared with the model
@@ -247,6 +267,9 @@ module dep_core_tb;
     if (words_seen > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
     end
+    if (loose_words[0] + loose_words[1] + loose_words[2] + loose_words[3] > 0)
+      $display("%s: unchecked words after early starts %0d %0d %0d %0d", test_name,
+               loose_words[0], loose_words[1], loose_words[2], loose_words[3]);
     if (errors == 0) begin
       if (words_seen > 0)
         $display("%s: %0d words checked in %0d cycles, latency %0d to %0d", test_name, words_seen, cycle, latency_min, latency_max);
@@ -289,6 +312,8 @@ module dep_core_tb;
       segment_time[k] = 0;
       high_next[k] = 1'b0;
       hit_by_reset[k] = 1'b0;
+      loose[k] = 1'b0;
+      loose_words[k] = 0;
       pair_count[k] = 0;
       last_high_capture[k] = 0;
       last_high_known[k] = 1'b0;
@@ -304,10 +329,10 @@ module dep_core_tb;
     core_reset_active = 1'b1;
     core_reset_cycle = 0;
     core_flushed = 1'b0;
-    core_judge = 4;
+    core_judge = RESET_LAST_EDGE;
     reg_reset_active = 1'b1;
     reg_reset_posedges = 0;
-    reg_reset_judge = 2;
+    reg_reset_judge = RESET_LAST_EDGE;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("reg_ns=%f", reg_period));
@@ -335,11 +360,34 @@ module dep_core_tb;
     join_none
   end
 
+  // outputs move only at a rising edge of their own clock, in reset too
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge reg_clk) reg_rise = $realtime;
+
+  for (genvar k = 0; k < 4; k++) begin : edge_watch
+    always @(basis_valid[k] or basis_data[k]) begin
+      if (timing_checks && $realtime - clk_rise > EDGE_SLACK)
+        fail($sformatf("stream %0d: basis output changed %0.3f ns after the rising edge of clk", k, $realtime - clk_rise));
+    end
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (timing_checks && $realtime - reg_rise > EDGE_SLACK)
+      fail($sformatf("reg_ack or reg_rdata changed %0.3f ns after the rising edge of reg_clk", $realtime - reg_rise));
+  end
+
   // register host: drives at the falling edge of reg_clk and samples what the core launched at the rising edge
   always @(negedge reg_clk) begin
     logic [31:0] junk;
     if (reg_reset_active) begin
       reg_req = 1'b0;
+      // the port's reset takes effect at the third rising edge after the pin falls, and not before
+      if (reg_hold_check && reg_posedges - reg_reset_posedges < RESET_FIRST_EDGE
+          && (reg_ack !== reset_ack || reg_rdata !== reset_rdata)) begin
+        fail($sformatf("reg_ack %b, reg_rdata %h changed from %b, %h at edge %0d after reg_rst_n fell, before the port's reset took effect",
+                       reg_ack, reg_rdata, reset_ack, reset_rdata, reg_posedges - reg_reset_posedges));
+        reg_hold_check = 1'b0;
+      end
       if (host_state != HOST_IDLE) begin
         host_state = HOST_IDLE;
         host_abandoned = 1'b1;
@@ -508,8 +556,18 @@ module dep_core_tb;
           take_word(k);
         end else begin
           if (basis_valid[k] !== 1'b0) fail($sformatf("stream %0d: basis_valid is unknown", k));
-          if (basis_data[k] !== last_word[k])
-            fail($sformatf("stream %0d: basis_data changed to %h without valid (held %h)", k, basis_data[k], last_word[k]));
+          // the core's reset takes effect a few edges after rst_n falls, and clears the output then
+          if (basis_data[k] !== last_word[k] && core_reset_active && basis_data[k] === 43'd0
+              && (!timing_checks || cycle - core_reset_cycle >= RESET_FIRST_EDGE))
+            last_word[k] = '0;
+          if (basis_data[k] !== last_word[k]) begin
+            if (core_reset_active)
+              fail($sformatf("stream %0d: basis_data changed to %h at edge %0d after rst_n fell, before the core's reset took effect",
+                             k, basis_data[k], cycle - core_reset_cycle));
+            else
+              fail($sformatf("stream %0d: basis_data changed to %h without valid (held %h)", k, basis_data[k], last_word[k]));
+            last_word[k] = basis_data[k];
+          end
           // a pair of a segment cut short by RUN falling may be missing, and then so must every later one
           if (flight_head[k] != flight_tail[k] && flight_optional[k][flight_head[k] % FLIGHT]
               && cycle + 1 - flight_capture[k][flight_head[k] % FLIGHT] > LATENCY) begin
@@ -538,6 +596,10 @@ module dep_core_tb;
     word = basis_data[k];
     last_word[k] = word;
     if (flight_head[k] == flight_tail[k]) begin
+      if (loose[k]) begin
+        loose_words[k]++;
+        return;
+      end
       fail($sformatf("stream %0d: word %h with no pair in flight", k, word));
       return;
     end
@@ -567,7 +629,8 @@ module dep_core_tb;
                        k, index, word, word[42], word[41:21], word[20:0], want, want[42], want[41:21], want[20:0]));
     end
     // only channels whose maps were loaded count toward the signature
-    if (signature_on && ((index - signature_base[k]) % 4096 < signature_low || (index - signature_base[k]) % 4096 >= signature_high))
+    if (signature_on && (((index - signature_base[k]) % 4096 >= signature_low
+                          && (index - signature_base[k]) % 4096 < signature_high) == signature_inside))
       signature[k] = signature_step(signature[k], word);
   endtask
 
@@ -600,6 +663,7 @@ module dep_core_tb;
           segment_time[k] = 0;
           high_next[k] = next.parity;
           hit_by_reset[k] = 1'b0;
+          loose[k] = next.loose;
           if (next.count == 0) active[k] = 1'b0;
         end
       end
@@ -662,22 +726,31 @@ module dep_core_tb;
 
   // resets at the pins
 
+  // phase_ps counts from a falling edge of clk, or with reg_edge in thousandths of reg_clk from its rising edge
   task automatic apply_reset(input logic core, input logic register_port, input int core_cycles, input int reg_cycles,
-                             input int phase_ps, input logic stop);
-    @(negedge clk);
-    if (phase_ps > 0) #(phase_ps / 1000.0);
+                             input int phase_ps, input logic stop, input logic reg_edge);
+    if (reg_edge) begin
+      @(posedge reg_clk);
+      #(reg_period * phase_ps / 1000.0);
+    end else begin
+      @(negedge clk);
+      if (phase_ps > 0) #(phase_ps / 1000.0);
+    end
     if (core) begin
       rst_n = 1'b0;
       core_reset_cycle = cycle;
       core_flushed = 1'b0;
-      core_judge = 1;
+      core_judge = RESET_LAST_EDGE;
       core_reset_active = 1'b1;
     end
     if (register_port) begin
       reg_rst_n = 1'b0;
       reg_req = 1'b0;
       reg_reset_posedges = reg_posedges;
-      reg_reset_judge = 1;
+      reg_reset_judge = RESET_LAST_EDGE;
+      reg_hold_check = timing_checks;
+      reset_ack = reg_ack;
+      reset_rdata = reg_rdata;
       reg_reset_active = 1'b1;
     end
     fork
@@ -759,7 +832,7 @@ module dep_core_tb;
           wait (host_state == HOST_REQUEST);
           start = cycle;
           wait (cycle >= start + offset);
-          apply_reset(core, register_port, 16, 4, (offset % 4) * int'(clk_period * 250.0), stop);
+          apply_reset(core, register_port, 16, 4, (offset % 4) * int'(clk_period * 250.0), stop, 1'b0);
         end
       join
       read_register(b_address, b_expect);
@@ -774,6 +847,24 @@ module dep_core_tb;
         if (!core) write_register(a_address, restore);
       end
     end
+  endtask
+
+  // a reset that comes while the next commands run
+  task automatic run_background_reset();
+    logic [191:0] command;
+    command = background_command;
+    repeat (int'(command[31:0])) @(negedge clk);
+    fork
+      apply_reset(command[160], command[161], int'(command[127:96]), int'(command[95:64]), int'(command[63:32]),
+                  command[162], command[163]);
+      begin
+        wait (!rst_n || !reg_rst_n);
+        $display("%s: reset at %0.3f ns, %0.3f ns after clk and %0.3f ns after reg_clk rose, %s", test_name, $realtime,
+                 $realtime - clk_rise, $realtime - reg_rise,
+                 host_state == HOST_IDLE ? "between accesses" : $sformatf("during the access to %h", host_addr));
+      end
+    join
+    background_reset = 1'b0;
   endtask
 
   // case script
@@ -815,7 +906,7 @@ module dep_core_tb;
     // both resets at their minimum length, from the start state
     fork
       begin
-        repeat (4) @(posedge clk);
+        repeat (RESET_LAST_EDGE) @(posedge clk);
         monitor_on = 1'b1;
       end
       begin
@@ -845,7 +936,19 @@ module dep_core_tb;
       arg4 = command[31:0];
       case (op)
         OP_WRITE: host_access(1'b1, address[15:0], data, '0, '0, 1'b0, '0, flags[0]);
-        OP_READ: host_access(1'b0, address[15:0], '0, data, arg2, flags[1], arg3, 1'b0);
+        OP_READ: begin
+          if (flags[2]) begin
+            // the same choice as the last read that had an alternative
+            host_access(1'b0, address[15:0], '0, follow_alternative ? arg3 : data, arg2, 1'b0, '0, 1'b0);
+          end else begin
+            host_access(1'b0, address[15:0], '0, data, arg2, flags[1], arg3, 1'b0);
+            if (flags[1]) begin
+              follow_alternative = (host_rdata & arg2) !== (data & arg2) && (host_rdata & arg2) === (arg3 & arg2);
+              if (follow_alternative) $display("%s: read %h gave the alternative value", test_name, address[15:0]);
+              else $display("%s: read %h gave the expected value", test_name, address[15:0]);
+            end
+          end
+        end
         OP_STREAM: begin
           if (flags[5]) begin
             streams_released = 1'b0;
@@ -864,6 +967,7 @@ module dep_core_tb;
               segment.measure = flags[16];
               segment.optional = flags[17];
               segment.at_request = flags[18];
+              segment.loose = flags[19];
               if (segment_tail[k] - segment_head[k] >= SEGMENTS) fail("too many queued stream segments");
               segment_ring[k][segment_tail[k] % SEGMENTS] = segment;
               segment_tail[k]++;
@@ -883,7 +987,19 @@ module dep_core_tb;
           repeat (int'(data)) @(negedge clk);
         end
         OP_IDLE: repeat (int'(data)) @(negedge clk);
-        OP_RESET: apply_reset(flags[0], flags[1], int'(data), int'(arg2), int'(arg3), flags[2]);
+        OP_RESET: begin
+          if (flags[4]) begin
+            background_command = command;
+            background_reset = 1'b1;
+            fork
+              run_background_reset();
+            join_none
+          end else begin
+            apply_reset(flags[0], flags[1], int'(data), int'(arg2), int'(arg3), flags[2], flags[3]);
+          end
+        end
+        OP_JOIN: wait (!background_reset);
+        OP_TIMING: timing_checks = flags[0];
         OP_SWEEP: sweep(command);
         OP_MARK: $display("%s: %s", test_name, $sformatf("%s", {data, arg2, arg3}));
         OP_REGCLK: begin
@@ -908,6 +1024,7 @@ module dep_core_tb;
             end
             signature_low = int'(data);
             signature_high = int'(arg2);
+            signature_inside = flags[2];
             signature_on = 1'b1;
           end
         end
