@@ -11,10 +11,11 @@ SLICE_HEIGHT = 200.0
 SLICE_MARGIN = 1.08
 
 # Core: four slices in a row with channels, an east strip, and a north strip
-# that holds the turned bad-map SRAMs
+# that holds the upright bad-map SRAMs (46.8 um tall) above the slices with
+# 2 um of keep-out and a row to spare
 CHANNEL = 5.0
 EAST_STRIP = 15.0
-NORTH_STRIP = 36.0
+NORTH_STRIP = 50.0
 CORE_MARGIN = 1.08
 CORE_WIDTH = $(call calc,4 * $(SLICE_WIDTH) + 3 * $(CHANNEL) + $(EAST_STRIP) + 2 * $(CORE_MARGIN))
 CORE_HEIGHT = $(call calc,$(SLICE_HEIGHT) + $(NORTH_STRIP) + 2 * $(CORE_MARGIN))

@@ -44,8 +44,8 @@ set targets {
       *u_slice1 R0
       *u_slice2 R0
       *u_slice3 R0
-      *u_bad_low* R90
-      *u_bad_high* R90
+      *u_bad_low* MY
+      *u_bad_high* R0
     }
     pins {
       west {sample0_valid sample0_data* sample1_valid sample1_data* sample2_valid
@@ -231,6 +231,14 @@ foreach inst $macros {
   set box [$inst getBBox]
   check [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
     "[$inst getName] inside the core"
+}
+
+# Allow SRAMs no quarter turn, because every transistor on the die must keep
+# the same gate direction
+foreach inst $macros {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    check [expr {[$inst getOrient] in {R0 R180 MX MY}}] "[$inst getName] keeps its gate direction ([$inst getOrient])"
+  }
 }
 set overlaps 0
 foreach first $macros {

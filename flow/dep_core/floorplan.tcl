@@ -23,20 +23,22 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set strip_south [expr {$core_south + $slice_height}]
 
-# Turn the bad-map SRAMs (R90, pins on their south edge) and put them at the
-# top of the north strip above the channels between slices 0 and 1 and
-# between slices 2 and 3, where the slices have no pins
+# Stand the bad-map SRAMs upright at the top of the north strip, above the
+# channels between slices 0 and 1 and between slices 2 and 3, where the slices
+# have no pins. ASAP7 allows an SRAM no quarter turn (gates run one way on the
+# whole die), so only R0, R180, MX and MY are used. The low map is mirrored so
+# that both SRAMs face the middle of the strip with their pins.
 set bad_low [find_macro fakeram7_64x256 *u_bad_low*]
 set bad_high [find_macro fakeram7_64x256 *u_bad_high*]
-set turned_width [expr {[[$bad_low getMaster] getHeight] / double($scale)}]
-set turned_height [expr {[[$bad_low getMaster] getWidth] / double($scale)}]
-set bad_south [expr {$core_north - $turned_height}]
+set bad_width [expr {[[$bad_low getMaster] getWidth] / double($scale)}]
+set bad_height [expr {[[$bad_low getMaster] getHeight] / double($scale)}]
+set bad_south [expr {$core_north - $bad_height}]
 if {$bad_south - $strip_south < 2.0} {
   error "floorplan: north strip too low for the bad-map SRAMs"
 }
-foreach {sram left_slice} [list $bad_low 0 $bad_high 2] {
+foreach {sram left_slice orientation} [list $bad_low 0 MY $bad_high 2 R0] {
   set channel_middle [expr {$core_west + ($left_slice + 1) * $slice_width + $left_slice * $channel + $channel / 2.0}]
-  place_macro_at $sram [expr {$channel_middle - $turned_width / 2.0}] $bad_south R90
+  place_macro_at $sram [expr {$channel_middle - $bad_width / 2.0}] $bad_south $orientation
 }
 
 # Sample pins on the west edge, level with the north strip

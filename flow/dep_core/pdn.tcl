@@ -29,11 +29,11 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells dep_slice \
 # Space the V6 cuts of the stack, which the default array puts too close
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
 
-# The turned SRAMs have upright M4 supply pins, so M6 straps cross them and
-# join the M9 straps
+# The upright SRAMs have their supply pins on M4, so M5 straps cross them and
+# join the M8 straps
 define_pdn_grid -name srams -voltage_domains CORE -macro \
   -cells fakeram7_64x256 -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.0
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid srams -layers {M4 M5}
 # Space the V6 cuts of the stack, which the default array puts too close
-add_pdn_connect -grid srams -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.078 0.078}

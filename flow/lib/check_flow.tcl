@@ -39,8 +39,8 @@ with_output_to_variable setup_log {
 puts -nonewline $setup_log
 verdict [expr {[string trim $setup_log] eq ""}] "check_setup finds no unconstrained endpoint, unclocked register or loop"
 
-# Macros: fixed, inside the core, on the grid, apart, in an orientation
-# that their LEF allows
+# Macros: fixed, inside the core, on the grid, apart, and never turned by a
+# quarter, which would cross the gate direction of the die
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -59,7 +59,7 @@ foreach inst $macros {
     && [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
     && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]
     && [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0
-    && (!$turned || [$master getSymmetryR90])}]
+    && !$turned}]
   verdict $legal "macro $name ([$master getName], $orientation) is fixed, inside the core and on the grid"
 }
 set overlaps 0

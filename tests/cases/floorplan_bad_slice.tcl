@@ -1,6 +1,6 @@
 # Bad slice floorplan
 
-# Turn a gain SRAM the wrong way, move a basis pin to the west edge and drop
+# Turn a gain SRAM by a quarter, move a basis pin to the west edge and drop
 # the placement blockage of the SRAM's keep-out, then save a copy for the
 # floorplan check
 read_db $::env(DATABASE)
@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
   }
 }
 $sram setPlacementStatus PLACED
-$sram setOrient R0
+$sram setOrient R90
 $sram setPlacementStatus FIRM
 
 set pin [lindex [[$block findBTerm out_valid] getBPins] 0]
