@@ -113,6 +113,8 @@ fi
 
 # Compile
 printf '+timescale+1ns/1ps\n' > "$work/command.f"
+# The RTL keeps the internal reset names, which the bench then watches
+[ "$mode" = rtl ] && printf '+define+XSIM_RTL\n' >> "$work/command.f"
 echo "xsim_reset: compiling with $(iverilog -V 2>&1 | head -n 1)"
 iverilog -g2012 -s "$BENCH_TOP" -o "$work/sim.vvp" -c "$work/command.f" \
     "$BENCH" "${sources[@]}" "${models[@]}" > "$work/compile.log" 2>&1

@@ -223,6 +223,45 @@ module dep_core_xsim_tb;
     end
   endtask
 
+`ifdef XSIM_RTL
+  // Each domain's own reset may change only at a rising edge of its clock,
+  // outside test mode. Changes from or to an unknown value are not judged.
+  real last_clk_rise = -1.0;
+  real last_reg_rise = -1.0;
+  int core_reset_changes = 0;
+  int reg_reset_changes = 0;
+  int reset_edge_faults = 0;
+  logic core_reset_seen;
+  logic reg_reset_seen;
+
+  always @(posedge clk) last_clk_rise = $realtime;
+  always @(posedge reg_clk) last_reg_rise = $realtime;
+
+  always @(dut.core_rst_n) begin
+    if (test_mode === 1'b0 && !$isunknown(core_reset_seen) && !$isunknown(dut.core_rst_n)) begin
+      core_reset_changes++;
+      if ($realtime - last_clk_rise > 0.001) begin
+        reset_edge_faults++;
+        $display("xsim: FAIL core_rst_n became %b at %0.3f ns, %0.3f ns after the last clk edge",
+                 dut.core_rst_n, $realtime, $realtime - last_clk_rise);
+      end
+    end
+    core_reset_seen = dut.core_rst_n;
+  end
+
+  always @(dut.register_port_rst_n) begin
+    if (test_mode === 1'b0 && !$isunknown(reg_reset_seen) && !$isunknown(dut.register_port_rst_n)) begin
+      reg_reset_changes++;
+      if ($realtime - last_reg_rise > 0.001) begin
+        reset_edge_faults++;
+        $display("xsim: FAIL register_port_rst_n became %b at %0.3f ns, %0.3f ns after the last reg_clk edge",
+                 dut.register_port_rst_n, $realtime, $realtime - last_reg_rise);
+      end
+    end
+    reg_reset_seen = dut.register_port_rst_n;
+  end
+`endif
+
   // Count the clock edges that each reset covers
   int core_reset_edges = 0;
   int reg_reset_edges = 0;
@@ -292,6 +331,44 @@ module dep_core_xsim_tb;
     // Read STATUS once
     host_read(STATUS_ADDRESS, status);
     $display("xsim: read STATUS = 0x%h, %0d unknown samples", status, unknowns);
+
+    // Reset both domains again in mid-traffic, away from their clock edges
+    fork
+      begin
+        for (int cycle = 0; cycle < 2 * CORE_RESET_CYCLES + 60; cycle++) begin
+          streams_sample();
+          @(negedge clk);
+        end
+        streams_idle();
+      end
+      begin
+        @(posedge clk);
+        #(0.37 * CLK_PERIOD);
+        rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        #(0.61 * CLK_PERIOD);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        #(0.29 * REG_PERIOD);
+        reg_rst_n = 1'b0;
+        repeat (REG_RESET_CYCLES) @(posedge reg_clk);
+        #(0.43 * REG_PERIOD);
+        reg_rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(negedge reg_clk);
+    $display("xsim: both resets again in mid-traffic, off their clock edges, %0d unknown samples", unknowns);
+`ifdef XSIM_RTL
+    $display("xsim: internal resets changed %0d times (clk) and %0d times (reg_clk), %0d off their clock edges",
+             core_reset_changes, reg_reset_changes, reset_edge_faults);
+    if (core_reset_changes < 3 || reg_reset_changes < 3) begin
+      $display("xsim: FAIL the internal resets changed too few times to judge");
+      failures++;
+    end
+    failures += reset_edge_faults;
+`endif
 
     repeat (TAIL_CYCLES) @(negedge clk);
 
