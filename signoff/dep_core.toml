@@ -50,3 +50,56 @@ input_ns = [0.0, 5.0]
 name = ["basis*", "reg_ack", "reg_rdata*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# Scan chains are stitched by location in the layout, after global
+# placement. The RTL declares the scan ports and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# Each reset is asserted asynchronously into its two-flop synchronizer. In
+# shift mode the synchronizers are bypassed and only the chains shift.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "core reset pin, released through dep_reset_sync (interface, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset_sync.u_stage1", "u_reg_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "register-port reset pin, released through dep_reset_sync (interface, Resets)"
+
+# The register port's early reset holds the request level low at once, so the
+# clk side never sees the request register's power-up value
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_reset_sync.u_stage2"]
+to = ["u_registers.u_request_sync.u_stage1"]
+modes = ["func"]
+reason = "asynchronously asserted gate on the request level (plan, Clocks and resets)"
+
+# Four-phase handshake between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_registers.acknowledge"]
+gated_by = ["u_reg_reset_sync.u_stage2"]
+reason = "request and acknowledge levels, each through a dep_sync two-flop synchronizer"
+
+# Address, data and read data stay stable while the handshake is in progress
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_address", "u_reg_port.held_data"]
+to = ["u_registers.access_write", "u_registers.access_address", "u_registers.access_data"]
+reason = "held by the register port from the request until the acknowledge falls; loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held by the core until the request falls; loaded on the synchronized acknowledge"

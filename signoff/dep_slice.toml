@@ -49,3 +49,11 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# Scan chains are stitched by location in the layout, after global
+# placement. The RTL declares the scan ports and ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
