@@ -543,35 +543,46 @@ foreach cell $cells {
 }
 check [expr {$gates_off == 0}] "every clock gate's SE comes from scan_en ($gates_off others)"
 
-# Chains: trace each from its scan_in port through buffers and scan flops.
+# Chains: find the driver of every scan input back through buffers, then
+# walk each chain from its scan_in port. Tracing backward is unambiguous,
+# because a flop's output also feeds its function.
 # Before the chains are stitched no port reaches a scan input, and the flops
 # of each domain must then fit the domain's chains.
 set chains [dict get $target chains]
 set length [dict get $target chain_length]
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set from [driver $net]
+    if {$from eq ""} { return "" }
+    if {[string match *dbBTerm* $from]} { return [$from getName] }
+    set inst [$from getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+set successor {}
+foreach cell $scan_flops {
+  set source [scan_source [$cell findITerm SI]]
+  if {$source ne "" && $source ne [$cell getName]} {
+    dict set successor $source $cell
+  }
+}
 set found {}
 foreach term [$block getBTerms] {
   if {![string match scan_in* [$term getName]]} continue
-  set net [$term getNet]
   set count 0
   set clocks {}
-  set visited {}
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && ![dict exists $visited [$inst getName]]} {
-        dict set visited [$inst getName] 1
-        incr count
-        dict set clocks [source_port [$inst findITerm CLK]] 1
-        set next [[$inst findITerm QN] getNet]
-        break
-      }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && $pin eq "A"} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
+  set current [$term getName]
+  while {[dict exists $successor $current] && $count <= [llength $scan_flops]} {
+    set inst [dict get $successor $current]
+    incr count
+    dict set clocks [source_port [$inst findITerm CLK]] 1
+    set current [$inst getName]
   }
   if {$count == 0} continue
   set clock [join [dict keys $clocks] ,]

@@ -1,4 +1,4 @@
-# Project checks: reset simulation and threshold-voltage mix
+# Project checks
 
 BUILD ?= build
 PYTHON ?= python3
@@ -6,7 +6,7 @@ CHECKS := $(BUILD)/checks
 
 # Four-state reset simulation, on the RTL or, with XSIM_NETLIST, on netlists
 XSIM_NETLIST ?=
-.PHONY: xsim xsim-bad
+.PHONY: xsim xsim-bad xsim-bad-reset
 xsim:
 	scripts/xsim_reset.sh $(XSIM_NETLIST)
 
@@ -20,6 +20,18 @@ xsim-bad: scripts/xsim_reset.sh tests/xsim/dep_core_xsim_tb.sv tests/cases/xsim_
 	@grep -q "^xsim: u_slice0.map_error unknown" $(CHECKS)/xsim_bad.log || \
 	  { echo "xsim-bad: the simulation failed, but not on map_error"; exit 1; }
 	@echo "xsim-bad: the simulation failed the unreset map_error as expected"
+
+# The simulation must fail on an RTL copy whose reset synchronizer asserts
+# the domain's reset at once, off the clock edges
+xsim-bad-reset: scripts/xsim_reset.sh tests/xsim/dep_core_xsim_tb.sv tests/cases/xsim_bad/untimed_reset_assertion.patch
+	@mkdir -p $(CHECKS)
+	@if scripts/xsim_reset.sh --patch tests/cases/xsim_bad/untimed_reset_assertion.patch \
+	  --work $(CHECKS)/xsim/bad_reset > $(CHECKS)/xsim_bad_reset.log 2>&1; then \
+	  cat $(CHECKS)/xsim_bad_reset.log; echo "xsim-bad-reset: the simulation passed a reset asserted off the clock edges"; exit 1; fi
+	@grep -E "^xsim: FAIL (core_rst_n|register_port_rst_n) became" $(CHECKS)/xsim_bad_reset.log | head -n 4
+	@grep -q "^xsim: FAIL core_rst_n became 0" $(CHECKS)/xsim_bad_reset.log || \
+	  { echo "xsim-bad-reset: the simulation failed, but not on the reset timing"; exit 1; }
+	@echo "xsim-bad-reset: the simulation failed the untimed reset assertion as expected"
 
 # SLVT share of a netlist (NETLIST) or a database (ODB), one or more of each
 NETLIST ?=
@@ -38,3 +50,157 @@ vt-share-bad: scripts/vt_share.py tests/cases/vt_share_bad.v
 	  { cat $(CHECKS)/vt_share_bad.log; echo "vt-share-bad: the check failed for another reason"; exit 1; }
 	@grep "FAIL tests/cases/vt_share_bad.v" $(CHECKS)/vt_share_bad.log
 	@echo "vt-share-bad: the check failed the SLVT-heavy netlist as expected"
+
+# Checks of the routed levels. They read the results in CHECK_SLICE and
+# CHECK_CORE as they stand and build nothing; make signoff builds them first.
+CHECK_SLICE ?= $(BUILD)/dep_slice
+CHECK_CORE ?= $(BUILD)/dep_core
+CHECK_THREADS ?= 4
+CHECK_OPENROAD = openroad -exit -no_splash -threads 1
+LEVEL ?= dep_slice
+level_dir = $(if $(filter dep_slice,$(1)),$(CHECK_SLICE),$(if $(filter dep_core,$(1)),$(CHECK_CORE),$(error LEVEL must be dep_slice or dep_core, not '$(1)')))
+
+# Flat timing of the core with the slices as netlists
+FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --core $(CHECK_CORE) --slice $(CHECK_SLICE) --jobs $(CHECK_THREADS)
+.PHONY: flat-timing flat-timing-bad
+flat-timing:
+	$(FLAT_TIMING) --out $(CHECKS)/flat_timing
+
+# The timing must fail when slice 2 gets a SPEF with one net, and when the
+# functional SDC leaves no setup margin on clk
+flat-timing-bad: scripts/flat_timing.py scripts/flat_timing.tcl tests/cases/flat_timing_one_net.spef tests/cases/flat_timing_bad_func.sdc
+	@mkdir -p $(CHECKS)
+	@if $(FLAT_TIMING) --out $(CHECKS)/flat_timing_bad --spef u_slice2=tests/cases/flat_timing_one_net.spef \
+	  --sdc func=tests/cases/flat_timing_bad_func.sdc > $(CHECKS)/flat_timing_bad.log 2>&1; then \
+	  cat $(CHECKS)/flat_timing_bad.log; echo "flat-timing-bad: the check passed both bad inputs"; exit 1; fi
+	@grep -E "FAIL (func|shift) (SS|FF): [0-9]+ drivers unannotated|^  func +SS +setup +-" $(CHECKS)/flat_timing_bad.log
+	@for expected in "FAIL func SS: [0-9]+ drivers unannotated" "FAIL shift FF: [0-9]+ drivers unannotated" \
+	  "^  func +SS +setup +-[0-9.]+ .*FAIL$$"; do \
+	  grep -Eq "$$expected" $(CHECKS)/flat_timing_bad.log || \
+	  { cat $(CHECKS)/flat_timing_bad.log; echo "flat-timing-bad: missed '$$expected'"; exit 1; }; done
+	@echo "flat-timing-bad: the check failed the unannotated slice and the missing setup margin as expected"
+
+# Scan chains of a level traced and shifted in its final netlist, the core
+# with the slices' netlists
+scan_netlists = $(if $(filter dep_core,$(1)),$(CHECK_CORE)/views/dep_core.v) $(CHECK_SLICE)/views/dep_slice.v
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --top $(LEVEL) --flow-list $(call level_dir,$(LEVEL))/scan_chains.tsv \
+	  --work $(CHECKS)/scan_shift/$(LEVEL) $(call scan_netlists,$(LEVEL))
+
+# The check must pass chain 0 of the bad netlist, and fail its crossed
+# chains 1 and 2, the flop on reg_clk, the chain that ends on a synchronizer
+# and the flop left off every chain
+scan-shift-bad: scripts/scan_shift.py scripts/scan_cells.v tests/cases/scan_shift_bad.v
+	@mkdir -p $(CHECKS)
+	@if $(PYTHON) scripts/scan_shift.py --top scan_shift_bad --plan clk:0-2 --work $(CHECKS)/scan_shift/bad \
+	  tests/cases/scan_shift_bad.v > $(CHECKS)/scan_shift_bad.log 2>&1; then \
+	  cat $(CHECKS)/scan_shift_bad.log; echo "scan-shift-bad: the check passed crossed chains"; exit 1; fi
+	@grep -E "scan_shift: (pass|FAIL)" $(CHECKS)/scan_shift_bad.log
+	@for expected in "pass scan_in\[0\] -> scan_out\[0\]: 3 flops on clk, non-inverting" "pass chain 0: " \
+	  "FAIL scan_in\[1\] -> scan_out\[2\]: .*ends at scan_out\[2\]" "clocked by clk, reg_clk" "ends on synchronizer first stage u_sync.u_stage1" \
+	  "FAIL 1 of 9 scan flops are on no chain, first d0" "FAIL chain 1: .* differ" "FAIL chain 2: .* differ"; do \
+	  grep -Eq "$$expected" $(CHECKS)/scan_shift_bad.log || \
+	  { echo "scan-shift-bad: missed '$$expected'"; exit 1; }; done
+	@echo "scan-shift-bad: the check failed the crossed chains as expected"
+
+# Clock-path slew of a routed level against the SDC's clock-path limit
+CLOCK_SLEW = $(PYTHON) scripts/clock_slew.py --slice-views $(CHECK_SLICE)/views --jobs $(CHECK_THREADS)
+.PHONY: clock-slew clock-slew-bad
+clock-slew:
+	$(CLOCK_SLEW) $(LEVEL) --dir $(call level_dir,$(LEVEL)) --out $(CHECKS)/clock_slew/$(LEVEL)
+
+# The check must fail the routed slice against a 10 ps clock-path limit in
+# func
+clock-slew-bad: scripts/clock_slew.py scripts/clock_slew.tcl tests/cases/clock_slew_bad_func.sdc
+	@mkdir -p $(CHECKS)
+	@if $(CLOCK_SLEW) dep_slice --dir $(CHECK_SLICE) --out $(CHECKS)/clock_slew/bad \
+	  --sdc func=tests/cases/clock_slew_bad_func.sdc > $(CHECKS)/clock_slew_bad.log 2>&1; then \
+	  cat $(CHECKS)/clock_slew_bad.log; echo "clock-slew-bad: the check passed a 10 ps clock-path limit"; exit 1; fi
+	@grep -E "^  (func|shift) " $(CHECKS)/clock_slew_bad.log
+	@for expected in "^  func +SS +[0-9.]+ +[0-9.]+ +[1-9][0-9]* +clk rise 10, clk fall 10" \
+	  "FAIL dep_slice: .*clock pins over the limit"; do \
+	  grep -Eq "$$expected" $(CHECKS)/clock_slew_bad.log || \
+	  { cat $(CHECKS)/clock_slew_bad.log; echo "clock-slew-bad: missed '$$expected'"; exit 1; }; done
+	@echo "clock-slew-bad: the check failed the 10 ps clock-path limit as expected"
+
+# Routed layout figures of a level, then the floorplan check on the final
+# database
+.PHONY: layout-check layout-check-bad
+layout-check:
+	@status=0; \
+	LEVEL=$(LEVEL) DATABASE=$(call level_dir,$(LEVEL))/6_final.odb WORK=$(CHECKS)/layout/$(LEVEL) \
+	  $(CHECK_OPENROAD) scripts/check_layout.tcl || status=1; \
+	LEVEL=$(LEVEL) STAGE=final DATABASE=$(call level_dir,$(LEVEL))/6_final.odb \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# The check must fail a routed slice with a quarter-turned SRAM and two
+# pins swapped
+BAD_LAYOUT := $(CHECKS)/layout_bad/6_final.odb
+layout-check-bad: scripts/check_layout.tcl tests/cases/layout_bad_slice.tcl
+	@mkdir -p $(dir $(BAD_LAYOUT))
+	DATABASE=$(CHECK_SLICE)/6_final.odb BAD_DATABASE=$(BAD_LAYOUT) $(CHECK_OPENROAD) tests/cases/layout_bad_slice.tcl
+	@if LEVEL=dep_slice DATABASE=$(BAD_LAYOUT) WORK=$(dir $(BAD_LAYOUT))work \
+	  $(CHECK_OPENROAD) scripts/check_layout.tcl > $(dir $(BAD_LAYOUT))check.log 2>&1; then \
+	  cat $(dir $(BAD_LAYOUT))check.log; echo "layout-check-bad: the check passed a bad layout"; exit 1; fi
+	@grep "layout: FAIL" $(dir $(BAD_LAYOUT))check.log
+	@for expected in "every macro in R0, R180, MX, MY \(5 macros, 1 turned\)" "u_coef.u_macro R90 at" \
+	  "pins on the north edge in the planned order \(1 out of order\)"; do \
+	  grep -Eq "FAIL .*$$expected" $(dir $(BAD_LAYOUT))check.log || \
+	  { echo "layout-check-bad: missed '$$expected'"; exit 1; }; done
+	@echo "layout-check-bad: the check failed the turned SRAM and the swapped pins as expected"
+
+# Sign-off of both levels. From a clean checkout this builds both levels to
+# GDS and their views, otherwise make rebuilds what is stale. Then the
+# sign-off command judges the slice and the core, and every own check runs
+# on the final results. Each step logs to its own file and adds a row to the
+# summary, and the target fails if any step failed. An OPEN verdict of the
+# sign-off command (every failure on the pending list) exits 0 and counts
+# as it does there.
+SIGNOFF_DIR := $(CHECKS)/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
+FINAL_NETLISTS := $(CHECK_CORE)/views/dep_core.v $(CHECK_SLICE)/views/dep_slice.v
+FINAL_DATABASES := $(CHECK_SLICE)/6_final.odb $(CHECK_CORE)/6_final.odb
+
+# Run one step: $(1) name, $(2) command, $(3) pattern of the verdict lines,
+# of which the last of each tool goes into the summary (without a pattern,
+# the log's last line)
+define signoff_step
+	@echo "signoff: $(1), log in $(SIGNOFF_DIR)/$(1).log"
+	@if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	line=$$($(if $(3),grep -E '$(3)' $(SIGNOFF_DIR)/$(1).log | $(last_of_each),tail -n 1 $(SIGNOFF_DIR)/$(1).log)); \
+	case "$$verdict $$line" in \
+	  "pass "*"SIGNOFF OPEN"*) verdict=open ;; \
+	  "pass "*"N/A"*) verdict=n/a ;; \
+	esac; \
+	printf '%-17s %-5s %s\n' "$(1)" "$$verdict" "$$line" | tee -a $(SIGNOFF_SUMMARY)
+endef
+last_of_each = awk -F: '{ if (!($$1 in last)) order[++count] = $$1; last[$$1] = $$0 } \
+  END { for (i = 1; i <= count; i++) printf "%s%s", (i > 1 ? " / " : ""), last[order[i]] }'
+VERDICT := ^[a-z_]+: (PASS|FAIL|N/A) |^check: (all passed|[0-9]+ checks failed)
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_step,flow-slice,$(MAKE) --no-print-directory final-slice views-slice,)
+	$(call signoff_step,flow-core,$(MAKE) --no-print-directory final-core views-core,)
+	@if grep -Eq "^flow-(slice|core) +FAIL" $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: FAIL the flow stopped, so nothing is judged on older results"; exit 1; fi
+	$(call signoff_step,signoff-slice,signoff run signoff/dep_slice.toml,^SIGNOFF )
+	$(call signoff_step,signoff-core,signoff run signoff/dep_core.toml,^SIGNOFF )
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing,$(VERDICT))
+	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift LEVEL=dep_slice,$(VERDICT))
+	$(call signoff_step,scan-shift-core,$(MAKE) --no-print-directory scan-shift LEVEL=dep_core,$(VERDICT))
+	$(call signoff_step,clock-slew-slice,$(MAKE) --no-print-directory clock-slew LEVEL=dep_slice,$(VERDICT))
+	$(call signoff_step,clock-slew-core,$(MAKE) --no-print-directory clock-slew LEVEL=dep_core,$(VERDICT))
+	$(call signoff_step,layout-slice,$(MAKE) --no-print-directory layout-check LEVEL=dep_slice,$(VERDICT))
+	$(call signoff_step,layout-core,$(MAKE) --no-print-directory layout-check LEVEL=dep_core,$(VERDICT))
+	$(call signoff_step,xsim-final,$(MAKE) --no-print-directory xsim XSIM_NETLIST="$(FINAL_NETLISTS)",$(VERDICT))
+	$(call signoff_step,vt-share-final,$(MAKE) --no-print-directory vt-share ODB="$(FINAL_DATABASES)",$(VERDICT))
+	@echo "signoff: summary"
+	@cat $(SIGNOFF_SUMMARY)
+	@if grep -Eq "^\S+ +FAIL" $(SIGNOFF_SUMMARY); then \
+	  echo "signoff: FAIL $$(grep -Ec '^\S+ +FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
+	@echo "signoff: every step passed or is open or not applicable as its row says"
