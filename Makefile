@@ -62,7 +62,7 @@ orfs_dirs = RESULTS_DIR=$(abspath $(1)) LOG_DIR=$(abspath $(1))/logs \
 	REPORTS_DIR=$(abspath $(1))/reports OBJECTS_DIR=$(abspath $(1))/objects
 ORFS_SLICE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dep_slice/config.mk $(call orfs_dirs,$(SLICE))
 ORFS_CORE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dep_core/config.mk $(call orfs_dirs,$(CORE)) \
-	SLICE_VIEWS=$(abspath $(SLICE))/views
+	SLICE_VIEWS=$(abspath $(SLICE))/views SLICE_GDS=$(abspath $(SLICE))/6_final.gds
 
 # Analysis sessions outside the flow stages, at one corner
 corner_libs = $(filter-out %FAKE.lib,$(foreach vt,$(VT_LIST),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*)))
@@ -83,26 +83,31 @@ define layout_image
 endef
 
 SLICE_SDC := constraints/common.sdc constraints/dep_slice.sdc constraints/dep_slice_func.sdc
+SLICE_FLOW_SDC := constraints/common.sdc constraints/dep_slice.sdc constraints/dep_slice_flow.sdc
 CORE_SDC := constraints/common.sdc constraints/dep_core.sdc constraints/dep_core_func.sdc
 FLOW_LIB := flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/macros_fixed.tcl
 
 # Slice
-.PHONY: synth-slice floorplan-slice place-slice views-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice views-slice
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/3_place.odb $(SLICE)/reports/place_paths.txt $(SLICE)/place.png
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_route.odb
+final-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.gds $(SLICE)/route.png
 views-slice: $(SLICE)/views/dep_slice.lef
 
 $(SLICE)/synth.v: $(SLICE_FILES) designs/dep_slice.json flow/lib/synth.tcl
 	$(call synthesize,dep_slice,$(SLICE_FILES),,BASIS_MULTIPLIERS=$(BASIS_MULTIPLIERS))
 
-$(SLICE)/1_synth.odb: $(SLICE)/synth.v $(SLICE_SDC) flow/dep_slice/config.mk flow/outline.mk
+$(SLICE)/1_synth.odb: $(SLICE)/synth.v $(SLICE_FLOW_SDC) flow/dep_slice/config.mk flow/outline.mk
 	$(ORFS_SLICE) do-yosys-canonicalize do-yosys do-1_synth
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(FLOW_LIB) $(wildcard flow/dep_slice/*.tcl)
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.odb $(FLOW_LIB) $(addprefix flow/dep_slice/,scan.tcl floorplan.tcl pdn.tcl)
 	$(ORFS_SLICE) do-floorplan
 
-$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/lib/connect.tcl
+$(SLICE)/3_3_place_gp.odb: $(SLICE)/2_floorplan.odb flow/dep_slice/stitch.tcl flow/lib/scan.tcl
 	$(ORFS_SLICE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(SLICE)/3_place.odb: $(SLICE)/3_3_place_gp.odb flow/dep_slice/place.tcl
@@ -114,35 +119,127 @@ $(SLICE)/reports/place_paths.txt: $(SLICE)/3_place.odb flow/lib/report_paths.tcl
 $(SLICE)/place.png: $(SLICE)/3_place.odb flow/lib/image.tcl
 	$(call layout_image,$(SLICE)/3_place.odb)
 
-# Slice views for the core, from the placed slice: the abstract, and one
-# Liberty view a corner, each written in a session of its own
-$(SLICE)/views/dep_slice.lef: $(SLICE)/3_place.odb flow/lib/views.tcl flow/lib/load.tcl $(SLICE_SDC)
+# Clock tree, with timing repaired against the built tree
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb flow/dep_slice/clock.tcl flow/dep_slice/clock_repair.tcl \
+    flow/lib/clock.tcl $(SLICE_FLOW_SDC)
+	$(ORFS_SLICE) do-cts
+
+# Global route with repair, then detailed route and fill cells
+$(SLICE)/5_1_grt.odb: $(SLICE)/4_cts.odb
+	$(ORFS_SLICE) do-5_1_grt
+
+$(SLICE)/5_3_fillcell.odb: $(SLICE)/5_1_grt.odb
+	$(ORFS_SLICE) do-5_2_route do-5_3_fillcell
+
+# Routed ECO: drivers of the last slew misses are swapped to a faster
+# threshold voltage, which keeps the routing. The swaps are chosen on
+# extracted wires and made in a session of their own.
+$(SLICE)/5_route.odb: $(SLICE)/5_3_fillcell.odb flow/dep_slice/eco.tcl flow/lib/swap_masters.tcl $(SLICE_SDC)
+	$(ANALYSIS) INPUT_DATABASE=$< SWAPS=$(SLICE)/reports/eco_swaps.tsv ECO_DIR=$(SLICE)/reports \
+	  SDC_FILE=constraints/dep_slice_func.sdc SLOW_LIB_FILES="$(call flow_libs,SS)" FAST_LIB_FILES="$(call flow_libs,FF)" \
+	  RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/dep_slice/eco.tcl > $(SLICE)/logs/5_4_eco.log || \
+	  { tail -5 $(SLICE)/logs/5_4_eco.log; exit 1; }
+	@grep "^eco:" $(SLICE)/logs/5_4_eco.log
+	INPUT_DATABASE=$< OUTPUT_DATABASE=$@ SWAPS=$(SLICE)/reports/eco_swaps.tsv \
+	  $(OPENROAD) flow/lib/swap_masters.tcl > $(SLICE)/logs/5_4_swap.log
+	@grep "^swap:" $(SLICE)/logs/5_4_swap.log
+	cp $(SLICE)/5_1_grt.sdc $(SLICE)/5_route.sdc
+
+# Final database and GDS
+$(SLICE)/6_final.odb: $(SLICE)/5_route.odb
+	$(ORFS_SLICE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(ORFS_SLICE) do-gds
+
+$(SLICE)/route.png: $(SLICE)/6_final.odb flow/lib/image.tcl
+	$(call layout_image,$(SLICE)/6_final.odb)
+
+# Cells of one corner as the flow reads them (the kit's later SIMPLE FF
+# library is left out, as the platform leaves it out)
+flow_libs = $(filter-out %_250407.lib.gz,$(call corner_libs,$(1))) $(MACRO_LIBS)
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Figures of a slice stage: make report-slice STAGE=4_cts
+STAGE ?= 6_final
+.PHONY: report-slice
+report-slice: $(SLICE)/$(STAGE).odb flow/lib/stage_report.tcl flow/lib/clock.tcl
+	$(ANALYSIS) DATABASE=$< SDC_FILE=constraints/dep_slice_func.sdc REPORT=$(SLICE)/reports/stage_$(STAGE).txt \
+	  SLOW_LIB_FILES="$(call flow_libs,SS)" FAST_LIB_FILES="$(call flow_libs,FF)" RCX_RULES=$(RCX_RULES) \
+	  PARASITICS=$(if $(filter 5_route 6_final,$(STAGE)),extracted,estimated) \
+	  $(OPENROAD) flow/lib/stage_report.tcl > $(SLICE)/reports/stage_$(STAGE).log
+	@cat $(SLICE)/reports/stage_$(STAGE).txt
+
+# Slice views for the core, from the final slice: one Liberty view and SPEF
+# a corner, each written in a session of its own, then the abstract, netlist
+# and SDC
+define write_view
+	$(ANALYSIS) DESIGN_NAME=dep_slice DATABASE=$(SLICE)/6_final.odb SDC_FILE=constraints/dep_slice_func.sdc \
+	  LIB_FILES="$(call flow_libs,$(2))" VIEW_CORNER=$(1) VIEW_DIR=$(@D) RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) flow/lib/views.tcl > $(@D)/views_$(1).log
+	@grep "^views:" $(@D)/views_$(1).log
+endef
+
+$(SLICE)/views/dep_slice.lef: $(SLICE)/6_final.odb flow/lib/views.tcl flow/lib/abstract.tcl flow/lib/clock.tcl $(SLICE_SDC)
 	@mkdir -p $(@D)
-	for corner in slow:SS:1 fast:FF:0 typ:TT:0; do \
-	  IFS=: read name kit abstract <<< "$$corner"; \
-	  libs=$$(ls $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_*_$(vt)_$${kit}_nldm_2*) | tr '\n' ' '); \
-	  $(ANALYSIS) DESIGN_NAME=dep_slice DATABASE=$(SLICE)/3_place.odb SDC_FILE=constraints/dep_slice_func.sdc \
-	  LIB_FILES="$$libs $(MACRO_LIBS)" VIEW_CORNER=$$name VIEW_DIR=$(@D) WRITE_ABSTRACT=$$abstract \
-	  $(OPENROAD) flow/lib/views.tcl > $(@D)/views_$$name.log || exit 1; \
-	  grep "^views:" $(@D)/views_$$name.log; \
-	done
+	$(call write_view,slow,SS)
+	$(call write_view,fast,FF)
+	$(call write_view,typ,TT)
+	$(ANALYSIS) DESIGN_NAME=dep_slice DATABASE=$(SLICE)/6_final.odb SDC_FILE=constraints/dep_slice_func.sdc \
+	  LIB_FILES="$(call flow_libs,SS)" VIEW_DIR=$(@D) \
+	  $(OPENROAD) flow/lib/abstract.tcl > $(@D)/abstract.log
+	@grep "^views:" $(@D)/abstract.log
+
+# Scan chains as the final slice has them, traced against the stitched order
+SCAN_CHECK = $(OPENROAD) flow/lib/check_scan.tcl
+SCAN_ARGS = FLOW_LIB=$(CURDIR)/flow/lib CHAINS=$(SLICE)/scan_chains.tsv MAX_LENGTH=1200 SCAN_CLOCK=clk SYNC_FIRST='*u_stage1'
+.PHONY: scan-check scan-check-bad
+scan-check: $(SLICE)/scan_chains_final.tsv
+
+$(SLICE)/scan_chains_final.tsv: $(SLICE)/6_final.odb flow/lib/check_scan.tcl flow/lib/scan.tcl
+	$(SCAN_ARGS) DATABASE=$< TRACED=$@ $(SCAN_CHECK) > $(SLICE)/reports/scan_check.log || \
+	  { grep "^scan check" $(SLICE)/reports/scan_check.log; exit 1; }
+	@grep "^scan check" $(SLICE)/reports/scan_check.log | tail -3
+
+# The check must fail on a placed slice with two flops swapped, one left off
+# its chain and a chain that branches
+BAD_SCAN := $(BUILD)/scan_bad/3_place.odb
+scan-check-bad: $(SLICE)/3_place.odb flow/lib/check_scan.tcl tests/cases/scan_bad_slice.tcl
+	@mkdir -p $(dir $(BAD_SCAN))
+	DATABASE=$(SLICE)/3_place.odb CHAINS=$(SLICE)/scan_chains.tsv BAD_DATABASE=$(BAD_SCAN) \
+	  $(OPENROAD) tests/cases/scan_bad_slice.tcl > $(dir $(BAD_SCAN))/make.log
+	@if $(SCAN_ARGS) DATABASE=$(BAD_SCAN) TRACED=$(dir $(BAD_SCAN))/traced.tsv $(SCAN_CHECK) > $(dir $(BAD_SCAN))/check.log; then \
+	  cat $(dir $(BAD_SCAN))/check.log; echo "scan-check-bad: the check passed bad chains"; exit 1; fi
+	@grep "scan check: FAIL" $(dir $(BAD_SCAN))/check.log
+	@for expected in "chain 0 has the stitched order of .*differs at position 10" "chain 1 runs .*stops at" \
+	    "chain 2 runs .*stops at a branch" "every scan flop is on exactly one chain"; do \
+	  grep -q "FAIL  $$expected" $(dir $(BAD_SCAN))/check.log || { echo "scan-check-bad: missed '$$expected'"; exit 1; }; done
+	@echo "scan-check-bad: the check failed the bad chains as expected"
 
 # Core
-.PHONY: synth-core floorplan-core place-core
+.PHONY: synth-core floorplan-core place-core cts-core grt-core route-core final-core views-core
 synth-core: $(CORE)/synth.v
 floorplan-core: $(CORE)/2_floorplan.odb
 place-core: $(CORE)/3_place.odb $(CORE)/reports/place_paths.txt $(CORE)/place.png
+cts-core: $(CORE)/4_cts.odb
+grt-core: $(CORE)/5_1_grt.odb
+route-core: $(CORE)/5_route.odb
+final-core: $(CORE)/6_final.odb $(CORE)/6_final.gds $(CORE)/route.png
+views-core: $(CORE)/views/dep_core.lef
+
+CORE_FLOW_SDC := constraints/common.sdc constraints/dep_core.sdc constraints/dep_core_flow.sdc
 
 $(CORE)/synth.v: $(CORE_FILES) design.json flow/lib/synth.tcl
 	$(call synthesize,dep_core,$(CORE_FILES),dep_slice,)
 
-$(CORE)/1_synth.odb: $(CORE)/synth.v $(CORE_SDC) flow/dep_core/config.mk flow/outline.mk $(SLICE)/views/dep_slice.lef
+$(CORE)/1_synth.odb: $(CORE)/synth.v $(CORE_FLOW_SDC) flow/dep_core/config.mk flow/outline.mk $(SLICE)/views/dep_slice.lef
 	$(ORFS_CORE) do-yosys-canonicalize do-yosys do-1_synth
 
-$(CORE)/2_floorplan.odb: $(CORE)/1_synth.odb $(FLOW_LIB) $(wildcard flow/dep_core/*.tcl)
+$(CORE)/2_floorplan.odb: $(CORE)/1_synth.odb $(FLOW_LIB) $(addprefix flow/dep_core/,scan.tcl floorplan.tcl pdn.tcl)
 	$(ORFS_CORE) do-floorplan
 
-$(CORE)/3_3_place_gp.odb: $(CORE)/2_floorplan.odb flow/lib/connect.tcl
+$(CORE)/3_3_place_gp.odb: $(CORE)/2_floorplan.odb $(addprefix flow/dep_core/,port_registers.tcl stitch.tcl spares.tcl) \
+    flow/lib/scan.tcl
 	$(ORFS_CORE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(CORE)/3_place.odb: $(CORE)/3_3_place_gp.odb flow/dep_core/place.tcl
@@ -153,6 +250,63 @@ $(CORE)/reports/place_paths.txt: $(CORE)/3_place.odb flow/lib/report_paths.tcl f
 
 $(CORE)/place.png: $(CORE)/3_place.odb flow/lib/image.tcl
 	$(call layout_image,$(CORE)/3_place.odb)
+
+# Clock tree, with the SRAMs hung early and timing repaired against the built tree
+$(CORE)/4_cts.odb: $(CORE)/3_place.odb $(addprefix flow/dep_core/,clock.tcl clock_repair.tcl tree.tcl legalize.tcl) \
+    flow/lib/clock.tcl $(CORE_FLOW_SDC)
+	$(ORFS_CORE) do-cts
+
+# Global route with repair, then detailed route and fill cells
+$(CORE)/5_1_grt.odb: $(CORE)/4_cts.odb flow/dep_core/legalize.tcl
+	$(ORFS_CORE) do-5_1_grt
+
+$(CORE)/5_route.odb: $(CORE)/5_1_grt.odb
+	$(ORFS_CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, and the GDS with the slice's own layout
+$(CORE)/6_final.odb: $(CORE)/5_route.odb flow/dep_core/final.tcl
+	$(ORFS_CORE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(CORE)/6_final.gds: $(CORE)/6_final.odb $(SLICE)/6_final.gds
+	$(ORFS_CORE) do-gds
+
+$(CORE)/route.png: $(CORE)/6_final.odb flow/lib/image.tcl
+	$(call layout_image,$(CORE)/6_final.odb)
+
+# Core views: the abstract, netlist and SDC, and one Liberty view and SPEF a
+# corner, each corner in a session of its own
+$(CORE)/views/dep_core.lef: $(CORE)/6_final.odb flow/dep_core/views.tcl $(CORE_SDC) \
+    $(foreach corner,slow fast typ,$(SLICE)/views/dep_slice_$(corner).lib)
+	@mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+	  IFS=: read name kit <<< "$$corner"; \
+	  libs=$$(ls $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_*_$(vt)_$${kit}_nldm_2*) | tr '\n' ' '); \
+	  $(ANALYSIS) DESIGN_NAME=dep_core DATABASE=$(CORE)/6_final.odb SDC_FILE=constraints/dep_core_func.sdc \
+	  LIB_FILES="$$libs $(LIB_DIR)/fakeram7_64x256.lib $(SLICE)/views/dep_slice_$$name.lib" \
+	  VIEW_CORNER=$$name VIEW_DIR=$(@D) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(OPENROAD) flow/dep_core/views.tcl > $(@D)/views_$$name.log || exit 1; \
+	  grep "^views:" $(@D)/views_$$name.log; \
+	done
+
+# Port register check on the placed core. The check must fail on a core
+# whose basis0_data[5] register stands 60 um from its pin.
+include flow/dep_core/ports.mk
+PORT_CHECK = FLOW_LIB=$(CURDIR)/flow/lib $(OPENROAD) flow/dep_core/check_ports.tcl
+BAD_PORTS := $(BUILD)/ports_bad/3_place.odb
+.PHONY: port-check-core port-check-core-bad
+port-check-core: $(CORE)/3_place.odb flow/dep_core/check_ports.tcl flow/dep_core/spares.tcl
+	DATABASE=$(CORE)/3_place.odb $(PORT_CHECK)
+
+port-check-core-bad: $(CORE)/3_place.odb flow/dep_core/check_ports.tcl tests/cases/port_registers_bad_core.tcl
+	@mkdir -p $(dir $(BAD_PORTS))
+	DATABASE=$(CORE)/3_place.odb BAD_DATABASE=$(BAD_PORTS) FLOW_LIB=$(CURDIR)/flow/lib \
+	  $(OPENROAD) tests/cases/port_registers_bad_core.tcl
+	@if DATABASE=$(BAD_PORTS) $(PORT_CHECK) > $(dir $(BAD_PORTS))/check.log; then \
+	  cat $(dir $(BAD_PORTS))/check.log; echo "port-check-core-bad: the check passed a misplaced register"; exit 1; fi
+	@grep "ports: FAIL" $(dir $(BAD_PORTS))/check.log
+	@grep -q "ports: FAIL 1 port registers beyond" $(dir $(BAD_PORTS))/check.log || \
+	  { echo "port-check-core-bad: the check failed for another reason"; exit 1; }
+	@echo "port-check-core-bad: the check failed the misplaced register as expected"
 
 # Trial synthesis of the slice's multiplier count
 TRIALS := 3 4 5
@@ -178,7 +332,7 @@ floorplan-check: $(SLICE)/3_3_place_gp.odb scripts/check_floorplan.tcl
 floorplan-check-core: $(CORE)/3_3_place_gp.odb scripts/check_floorplan.tcl
 	LEVEL=dep_core STAGE=global DATABASE=$(CORE)/3_3_place_gp.odb $(CHECK_FLOORPLAN)
 
-# The check must fail on a slice with a turned SRAM, a pin on the wrong edge
+# The check must fail on a slice with an SRAM turned by a quarter, a pin on the wrong edge
 # and a keep-out without its blockage
 BAD_FLOORPLAN := $(BUILD)/floorplan_bad/3_place.odb
 floorplan-check-bad: $(SLICE)/3_3_place_gp.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad_slice.tcl
@@ -187,7 +341,7 @@ floorplan-check-bad: $(SLICE)/3_3_place_gp.odb scripts/check_floorplan.tcl tests
 	@if LEVEL=dep_slice STAGE=global DATABASE=$(BAD_FLOORPLAN) $(CHECK_FLOORPLAN) > $(dir $(BAD_FLOORPLAN))/check.log; then \
 	  cat $(dir $(BAD_FLOORPLAN))/check.log; echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; fi
 	@grep "check: FAIL" $(dir $(BAD_FLOORPLAN))/check.log
-	@for expected in "u_gain_low0.u_macro is R180" "pins on the north edge" "blockage covers"; do \
+	@for expected in "u_gain_low0.u_macro is R180" "u_gain_low0.u_macro keeps its gate direction" "pins on the north edge" "blockage covers"; do \
 	  grep -q "FAIL .*$$expected" $(dir $(BAD_FLOORPLAN))/check.log || { echo "floorplan-check-bad: missed '$$expected'"; exit 1; }; done
 	@echo "floorplan-check-bad: the check failed the bad floorplan as expected"
 

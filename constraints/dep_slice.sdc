@@ -20,12 +20,15 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
-# Test pins
+# Test pins. The flow leaves them free (test_pins_free), so that the scan
+# enable gets a buffer tree and the shift paths get hold repair.
 set test_level [expr {$mode eq "func" ? 0 : 1}]
-# Scan enable is 0 in func and 1 in shift
-set_case_analysis $test_level [get_ports scan_en]
-# Test mode is 0 in func and 1 in shift
-set_case_analysis $test_level [get_ports test_mode]
+if {![info exists test_pins_free] || !$test_pins_free} {
+  # Scan enable is 0 in func and 1 in shift
+  set_case_analysis $test_level [get_ports scan_en]
+  # Test mode is 0 in func and 1 in shift
+  set_case_analysis $test_level [get_ports test_mode]
+}
 
 # Drivers and loads
 set_port_environment
@@ -52,6 +55,14 @@ set_output_delay {*}$core_clock -min 0 [get_ports {map_ack map_rdata[*] map_erro
 # Basis stream
 set_output_delay {*}$core_clock -max $outside [get_ports {out_valid out_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {out_valid out_data[*]}]
+
+# Test pins in the flow. The scan enable changes only between shift and
+# capture cycles, which run at the 10 ns shift period, so its tree gets the
+# whole core clock period.
+if {[info exists test_pins_free] && $test_pins_free} {
+  set_input_delay {*}$core_clock -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
+}
 
 # Scan chains
 set_input_delay {*}$core_clock -max $outside [get_ports {scan_in[*]}]

@@ -57,3 +57,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# The slice's reset arrives registered from the core, so it has no
+# synchronizer for test mode to bypass, and its clock gates take their test
+# enable from scan_en. The port keeps the slice's test pins like the core's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer or clock mux in the slice; clock gates are enabled by scan_en in test"

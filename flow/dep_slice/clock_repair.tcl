@@ -1,0 +1,28 @@
+# dep_slice timing repair after the clock tree
+
+# Bring late leaves of the tree up to the registers' mean, because the
+# registers at the ports must be clocked within 30 ps of it
+set_propagated_clock [all_clocks]
+advance_late_leaves 20e-12
+
+# Hang the SRAM clock pins on the register tree ahead of the flops. The SRAMs
+# need about 50 ps of hold on their inputs, and an early clock gives it
+# without chains of hold buffers.
+attach_macro_clocks $::sram_clocks clk [expr {$::env(SRAM_CLOCK_LEAD) * 1e-12}] BUFx4f_ASAP7_75t_L
+
+# Read the SDC again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,312 @@
+# Macro clock pins
+
+# Take the named clock pin of every macro off its net before the tree is
+# built, so that the tree builder does not give the macros a tree of their
+# own. Returns {instance net} pairs for attach_macro_clocks.
+proc detach_macro_clocks {pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend detached [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+    puts "clock: [$inst getName]/$pin_name taken off the tree"
+  }
+  return $detached
+}
+
+# Latest arrival (s) of a rising edge at a pin over all corners
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Clock pins of the registers, without macros and clock gates
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL" || [$master isBlock] || [regexp {^ICG} $cell]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Mean latest arrival (s) at the clock pins of the registers
+proc register_mean_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [register_clock_pins] {
+    set arrival [pin_arrival $pin]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "clock: no register clock pin has an arrival"
+  }
+  expr {$total / $count}
+}
+
+# Nets of the ungated clock tree below a root net, each with one of its
+# buffer inputs, where its arrival is measured
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set probe ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set probe [$inst getName]/[[$iterm getMTerm] getName]
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lappend queue [$output getNet]
+      }
+    }
+    if {$probe ne ""} {
+      lappend found [list $net $probe]
+    }
+  }
+  return $found
+}
+
+# Place a cell just outside the macro edge that holds the given pin.
+proc place_beside_pin {cell iterm distance} {
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$macro xMin]} {
+    set x [expr {[$macro xMin] - $distance}]
+  } elseif {[$box xMax] >= [$macro xMax]} {
+    set x [expr {[$macro xMax] + $distance}]
+  } elseif {[$box yMin] <= [$macro yMin]} {
+    set y [expr {[$macro yMin] - $distance}]
+  } else {
+    set y [expr {[$macro yMax] + $distance}]
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+# Hang each detached macro clock pin on the tree below its old net, through
+# a buffer of its own beside the pin, from the tree net whose arrival puts
+# the pin lead seconds ahead of the registers' mean.
+proc attach_macro_clocks {detached pin_name lead buffer_master {rounds 4}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "clock: no master $buffer_master"
+  }
+  set scale [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set target [expr {[register_mean_arrival] - $lead}]
+  puts [format "clock: registers' mean arrival %.1f ps, macro target %.1f ps" \
+    [expr {1e12 * ($target + $lead)}] [expr {1e12 * $target}]]
+
+  # Give each macro pin a buffer on its first tree net
+  set hangs {}
+  foreach pair $detached {
+    lassign $pair inst_name net_name
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} {
+      error "clock: net $net_name of $inst_name is gone"
+    }
+    set candidates {}
+    foreach item [tree_nets $root] {
+      lassign $item net probe
+      lappend candidates [list [pin_arrival [get_pins $probe]] $net]
+    }
+    if {![llength $candidates]} {
+      error "clock: no buffered tree below $net_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    set buffer [odb::dbInst_create $block $master ${inst_name}_clock_buffer]
+    regsub -all {[^A-Za-z0-9_]} $inst_name _ plain
+    set leaf [odb::dbNet_create $block ${plain}_clock]
+    $leaf setSigType CLOCK
+    place_beside_pin $buffer $iterm [expr {round(3.0 * $scale)}]
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal]} { set buffer_input $pin }
+      if {[$pin isOutputSignal]} { $pin connect $leaf }
+    }
+    $iterm connect $leaf
+    $buffer_input connect [lindex [lindex $candidates 0] 1]
+    lappend hangs [list $inst $buffer_input $candidates]
+  }
+
+  # Move each buffer's input to the tree net that best meets the target,
+  # predicted from the buffer's delay on its present net, and keep the best
+  # net that was measured
+  set tried {}
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set moves {}
+    foreach hang $hangs {
+      lassign $hang inst buffer_input candidates
+      set name [$inst getName]
+      set here [pin_arrival [get_pins $name/$pin_name]]
+      set net [$buffer_input getNet]
+      dict set tried $name $net [expr {abs($here - $target)}]
+      if {$round == $rounds} {
+        set best ""
+        dict for {candidate_net error} [dict get $tried $name] {
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $candidate_net]
+          }
+        }
+        lappend moves [list $buffer_input [lindex $best 1]]
+        continue
+      }
+      set source [lindex [lsearch -exact -inline -index 1 $candidates $net] 0]
+      set offset [expr {$here - $source}]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate arrival candidate_net
+        if {[dict exists $tried $name $candidate_net]} continue
+        set error [expr {abs($arrival + $offset - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+          set best [list $error $candidate_net]
+        }
+      }
+      if {$best ne ""} {
+        lappend moves [list $buffer_input [lindex $best 1]]
+      }
+    }
+    foreach move $moves {
+      lassign $move buffer_input net
+      $buffer_input disconnect
+      $buffer_input connect $net
+    }
+  }
+
+  estimate_parasitics -placement
+  foreach hang $hangs {
+    lassign $hang inst buffer_input
+    set arrival [pin_arrival [get_pins [$inst getName]/$pin_name]]
+    puts [format "clock: %s/%s at %.1f ps, %.1f ps ahead of the registers, from %s" \
+      [$inst getName] $pin_name [expr {1e12 * $arrival}] \
+      [expr {1e12 * ($target + $lead - $arrival)}] [[$buffer_input getNet] getName]]
+  }
+}
+
+# Input pin of a cell on the clock tree, "" for other cells
+proc tree_input {inst} {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Move each leaf buffer whose registers are clocked more than tolerance
+# seconds after the registers' mean to the ancestor net of the tree that
+# brings them nearest the mean. The tree builder leaves a few leaves at the
+# end of long wires, and the registers at the ports must stay near the mean.
+proc advance_late_leaves {tolerance} {
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  set register_pins {}
+  foreach pin [register_clock_pins] {
+    dict set register_pins [get_full_name $pin] $pin
+  }
+
+  # Find the leaf buffers and their registers' mean arrival
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set input [tree_input $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set arrivals {}
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set name [[$load getInst] getName]/[[$load getMTerm] getName]
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || ![dict exists $register_pins [get_full_name $pin]]} continue
+      set arrival [pin_arrival $pin]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {![llength $arrivals]} continue
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {$late > $tolerance} {
+      lappend leaves [list $inst $input $late]
+    }
+  }
+
+  # Move each late leaf up its own branch
+  set moved {}
+  foreach leaf $leaves {
+    lassign $leaf inst input late
+    set here [pin_arrival [get_pins [$inst getName]/[[$input getMTerm] getName]]]
+    set best [list [expr {abs($late)}] ""]
+    set net [$input getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      set up [tree_input $driver]
+      if {$up eq "" || [$up getNet] eq "NULL"} break
+      set net [$up getNet]
+      set there [pin_arrival [get_pins [$driver getName]/[[$up getMTerm] getName]]]
+      set error [expr {abs($late - ($here - $there))}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $net]
+      }
+    }
+    if {[lindex $best 1] eq ""} continue
+    set old [$input getNet]
+    $input disconnect
+    $input connect [lindex $best 1]
+    lappend moved [list $inst $input $old $late]
+  }
+
+  # Keep the moves that brought the leaves nearer the mean
+  estimate_parasitics -placement
+  set mean [register_mean_arrival]
+  set kept 0
+  foreach move $moved {
+    lassign $move inst input old late
+    set arrivals {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
+      if {$pin eq "" || ![dict exists $register_pins [get_full_name $pin]]} continue
+      lappend arrivals [pin_arrival $pin]
+    }
+    set now [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {abs($now) < abs($late)} {
+      incr kept
+      puts [format "clock: %s moved to %s, its registers %.1f ps after the mean instead of %.1f" \
+        [$inst getName] [[$input getNet] getName] [expr {1e12 * $now}] [expr {1e12 * $late}]]
+    } else {
+      $input disconnect
+      $input connect $old
+    }
+  }
+  puts "clock: [llength $leaves] late leaves, $kept moved"
+}
