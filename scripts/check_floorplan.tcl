@@ -162,8 +162,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  # Walk the wire's paths, since a routed wire is stored encoded
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$operation in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }

@@ -6,7 +6,7 @@ read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
-  if {[string match *u_coef.* [$inst getName]]} {
+  if {[string match *u_coef.* [$inst getName]] && [[$inst getMaster] isBlock]} {
     set sram $inst
   }
 }
