@@ -273,20 +273,22 @@ $(CORE)/6_final.gds: $(CORE)/6_final.odb $(SLICE)/6_final.gds
 $(CORE)/route.png: $(CORE)/6_final.odb flow/lib/image.tcl
 	$(call layout_image,$(CORE)/6_final.odb)
 
-# Core views: the abstract, netlist and SDC, and one Liberty view and SPEF a
-# corner, each corner in a session of its own
+# Core views: one Liberty view and SPEF a corner, each written in a session
+# of its own with the slice's view of that corner, and the abstract, netlist
+# and SDC in the slow session
+define core_view
+	$(ANALYSIS) DESIGN_NAME=dep_core DATABASE=$(CORE)/6_final.odb SDC_FILE=constraints/dep_core_func.sdc \
+	  LIB_FILES="$(call flow_libs,$(2)) $(SLICE)/views/dep_slice_$(1).lib" VIEW_CORNER=$(1) VIEW_DIR=$(@D) \
+	  RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/dep_core/views.tcl > $(@D)/views_$(1).log
+	@grep "^views:" $(@D)/views_$(1).log
+endef
+
 $(CORE)/views/dep_core.lef: $(CORE)/6_final.odb flow/dep_core/views.tcl $(CORE_SDC) \
     $(foreach corner,slow fast typ,$(SLICE)/views/dep_slice_$(corner).lib)
 	@mkdir -p $(@D)
-	for corner in $(VIEW_CORNERS); do \
-	  IFS=: read name kit <<< "$$corner"; \
-	  libs=$$(ls $(foreach vt,$(VT_LIST),$(LIB_DIR)/asap7sc7p5t_*_$(vt)_$${kit}_nldm_2*) | tr '\n' ' '); \
-	  $(ANALYSIS) DESIGN_NAME=dep_core DATABASE=$(CORE)/6_final.odb SDC_FILE=constraints/dep_core_func.sdc \
-	  LIB_FILES="$$libs $(LIB_DIR)/fakeram7_64x256.lib $(SLICE)/views/dep_slice_$$name.lib" \
-	  VIEW_CORNER=$$name VIEW_DIR=$(@D) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(OPENROAD) flow/dep_core/views.tcl > $(@D)/views_$$name.log || exit 1; \
-	  grep "^views:" $(@D)/views_$$name.log; \
-	done
+	$(call core_view,slow,SS)
+	$(call core_view,fast,FF)
+	$(call core_view,typ,TT)
 
 # Port register check on the placed core. The check must fail on a core
 # whose basis0_data[5] register stands 60 um from its pin.

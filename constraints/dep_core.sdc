@@ -24,12 +24,15 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# Test pins
+# Test pins. The flow leaves them free (test_pins_free), so that both get
+# buffer trees and the shift paths get hold repair.
 set test_level [expr {$mode eq "func" ? 0 : 1}]
-# Scan enable is 0 in func and 1 in shift
-set_case_analysis $test_level [get_ports scan_en]
-# Test mode is 0 in func and 1 in shift
-set_case_analysis $test_level [get_ports test_mode]
+if {![info exists test_pins_free] || !$test_pins_free} {
+  # Scan enable is 0 in func and 1 in shift
+  set_case_analysis $test_level [get_ports scan_en]
+  # Test mode is 0 in func and 1 in shift
+  set_case_analysis $test_level [get_ports test_mode]
+}
 
 # Drivers and loads
 set_port_environment
@@ -54,6 +57,13 @@ set_input_delay {*}$register_clock -max $register_budget $register_inputs
 set_input_delay {*}$register_clock -min 0 $register_inputs
 set_output_delay {*}$register_clock -max $register_budget $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# Test pins in the flow. They hold their level in both modes, so they get no
+# outside delay, and the flow times only their buffer trees.
+if {[info exists test_pins_free] && $test_pins_free} {
+  set_input_delay {*}$core_clock -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_clock -min 0 [get_ports {scan_en test_mode}]
+}
 
 # Resets
 if {$mode eq "func"} {
@@ -88,9 +98,14 @@ for {set bit 0} {$bit < 19} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
-set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_in]
+# Chains 0 to 15 pass straight through the core to a slice, whose own scan
+# ports take half of the period, so in func the core's scan ports keep a
+# quarter of it outside and leave the rest for the wire to the slice. In
+# shift every scan port has half of the 10 ns cycle.
+set scan_outside [expr {$mode eq "func" ? $core_period / 4 : $core_period / 2}]
+set_input_delay {*}$core_clock -max $scan_outside [get_ports $core_scan_in]
 set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -max $scan_outside [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$register_clock -max [expr {$register_period / 2}] [get_ports {scan_in[19]}]
 set_input_delay {*}$register_clock -min 0 [get_ports {scan_in[19]}]

@@ -31,15 +31,18 @@ lef = "build/dep_slice/views/dep_slice.lef"
 gds = "build/dep_slice/6_final.gds"
 lib = { slow = "build/dep_slice/views/dep_slice_slow.lib", typical = "build/dep_slice/views/dep_slice_typ.lib", fast = "build/dep_slice/views/dep_slice_fast.lib" }
 
+# Scan ports carry nothing in func; chains 0 to 15 pass through to the
+# slices, whose scan ports take half of the period, so the core's take a
+# quarter outside
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.225]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.225]
 
 [[timing.port]]
 name = ["sample*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "rst_n", "reg_rst_n", "scan_in*"]

@@ -13,9 +13,13 @@ export FLOW_LIB = $(PROJECT_DIR)/flow/lib
 export CORNER = WC
 export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/synth.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE = $(PROJECT_DIR)/constraints/dep_core_func.sdc
+# The flow's SDC is the functional one with scan_en and test_mode free, so
+# that both get buffer trees and the shift paths get hold repair
+export SDC_FILE = $(PROJECT_DIR)/constraints/dep_core_flow.sdc
+export CORE_SDC = $(SDC_FILE)
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(SLICE_VIEWS)/dep_slice.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(SLICE_VIEWS)/dep_slice_slow.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(SLICE_VIEWS)/dep_slice_slow.lib
 
 # Scan
 export SCAN_ENABLE_PORT = scan_en
@@ -24,6 +28,13 @@ export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/scan.tcl
 
 # Repair timing once cells are placed, not on the bare netlist at the floorplan
 export REMOVE_ABC_BUFFERS = 1
+
+# Repair at both corners, with each corner's view of the slices and the
+# SRAMs' typical view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_VIEWS)/dep_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SLICE_VIEWS)/dep_slice_fast.lib
+export HOLD_SLACK_MARGIN = 10
 
 # Floorplan: outline, core margin and macro keep-out
 include $(PROJECT_DIR)/flow/outline.mk
@@ -42,16 +53,40 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 # Let the legalizer move a buffer that repair left over a slice out to a
-# channel or strip, up to half a slice away
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 400}
+# channel or strip, up to half a slice away, in every stage that legalizes
+export LEGALIZER_REACH = -max_displacement {1200 400}
+export DETAIL_PLACEMENT_ARGS = $(LEGALIZER_REACH)
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/legalize.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# Connect the supplies of added buffers, and repair setup after detailed placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
+# Hold the sample and basis port registers beside their pins during global
+# placement. Then stitch the top's scan chains, check the port registers
+# and add the spare cells, and repair setup after detailed placement.
+include $(BLOCK_DIR)/ports.mk
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 
-# Clock tree
+# Clock tree of BUFx12 buffers. The tree builder gives the slices a tree of
+# their own that reaches them earlier than the top's registers by the
+# insertion delay of their timing view. The SRAM clock pins are taken off
+# before the tree is built and hung on it 50 ps early afterwards. Port
+# registers and slices that the tree clocks more than 15 ps before the top's
+# mean get a buffer ahead of their clock pins. Timing is then repaired after the SDC has been
+# read again against the built tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock_repair.tcl
+export SRAM_CLOCK_LEAD = 50
+export CLOCK_TOLERANCE = 15
+
+# Final report: resistances of the M8 and M9 straps, which the platform leaves out
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+
+# GDS: the slice's own layout for its four copies. The platform has no layout
+# of fakeram7_64x256, so its cell stays empty.
+export ADDITIONAL_GDS = $(SLICE_GDS)

@@ -32,7 +32,9 @@ set bad_low [find_macro fakeram7_64x256 *u_bad_low*]
 set bad_high [find_macro fakeram7_64x256 *u_bad_high*]
 set bad_width [expr {[[$bad_low getMaster] getWidth] / double($scale)}]
 set bad_height [expr {[[$bad_low getMaster] getHeight] / double($scale)}]
-set bad_south [expr {$core_north - $bad_height}]
+# Round the SRAMs' south edge down to the 48 nm grid, since place_macro
+# rounds it up and would push the SRAMs' north edge past the core's
+set bad_south [expr {floor(($core_north - $bad_height) / 0.048) * 0.048}]
 if {$bad_south - $strip_south < 2.0} {
   error "floorplan: north strip too low for the bad-map SRAMs"
 }
