@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, on the placed
-database with estimated parasitics and ideal clocks. Area is the area of the
-placed standard cells and taps, without SRAMs and slices.
+Each row is one run of the flow that decided something. Setup is at SS
+(0.63 V, 100 C) with 5% OCV and 27 ps of setup uncertainty, hold at FF with
+8 ps. Runs 1 to 5 were timed on the placed database with estimated parasitics
+and ideal clocks, later runs on the routed database with extracted parasitics
+by the sign-off command. Area is the area of the placed standard cells and
+taps, without SRAMs and slices. DRC counts the router's markers and the
+sign-off deck's judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +72,13 @@ placed standard cells and taps, without SRAMs and slices.
      - not routed
      - 2,206
      - :doc:`003-placement-met`
+   * - 6
+     - slice
+     - GDS, sign-off PASS
+     - +11.5
+     - 0
+     - +4.4
+     - 0
+     - 0, 0
+     - 4,550
+     - :doc:`004-slice-first-full-pass`
