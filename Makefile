@@ -16,7 +16,7 @@ SLICE := $(BUILD)/dep_slice
 CORE := $(BUILD)/dep_core
 
 .PHONY: all
-all: place-core
+all: final-slice views-slice final-core views-core
 
 # RTL files as the design descriptions list them
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))

@@ -121,8 +121,76 @@ flow run that covers the finding.
        the synchronizer, which the reset crossing rule rejects, or two
        asynchronous-clear stages, which are not scan flops.
      - minor
-     - Both synchronizer stages are ``DFFASRHQNx1`` flops off the chains. The
-       reset crossing is declared for ``func`` and test mode has an entry of its
-       own.
-     - Sign-off crossings in every mode (not yet run); the four-state reset
-       simulation (not yet run)
+     - Both asynchronous stages are ``DFFASRHQNx1`` flops off the chains, and
+       two plain flops after them make the reset that the logic reads (see
+       finding 12). The reset crossing is declared for ``func`` and test mode
+       has an entry of its own.
+     - Sign-off crossings in every mode; the four-state reset simulation
+       (``make xsim``)
+
+Second review
+-------------
+
+A second reading of the plan against the statement of work raised five more
+cases. Each was turned into a directed test or a check and run on the design as
+it stood. Four held and were fixed, and one was already handled by the sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The second synchronizer stage asserts the reset at any moment, and it
+       fed ordinary D-input logic. Flops could take the reset on different
+       edges, or go metastable, so a bad-map write cut by ``rst_n`` could land
+       at a wrong row.
+     - serious
+     - Two plain flops follow the asynchronous stages, and only the last is
+       the domain's reset, so assertion and release are both timed. The
+       minimum reset lengths still hold (interface, Resets).
+     - ``reset_timing``: resets at random off-edge times, six of them during a
+       bad-map row write, every row read back; ``make xsim`` watches both
+       internal resets change only on their clock edges, and
+       ``make xsim-bad-reset`` shows that the old synchronizer fails it
+   * - 13
+     - Samples that arrive while ``RUN`` rises make the sequencer start in the
+       middle of a view, and every later channel is misaligned without notice.
+     - serious
+     - The streams must be idle from the write of ``RUN`` until
+       ``STATUS.ACCEPTING`` reads 1. A sample in the start-up cycles sets the
+       stream's sticky ``START_ERROR`` bit (``STATUS`` bits 15:12).
+     - ``start_error``: each stream alone and two together, clearing, a start
+       after ``rst_n`` alone and a normal start
+   * - 14
+     - The bad-map SRAMs were turned by 90 degrees to fit a 36 um strip, which
+       ASAP7 does not allow, and an abstract SRAM would not show it in DRC or
+       LVS.
+     - serious
+     - Every SRAM keeps R0, R180, MX or MY. The north strip is 50 um tall and
+       the core outline 490.16 x 252.16 um.
+     - The floorplan and flow checks fail a quarter-turned SRAM
+       (``make floorplan-check-bad``)
+   * - 15
+     - The core's IR-drop analysis could leave out the slices' current, since
+       a slice's timing view carries no power.
+     - minor
+     - Already handled: the sign-off command adds each hardened slice's own
+       measured power (SRAMs included) to the core's analysis unless the
+       configuration overrides it, and the configuration does not.
+     - The core's sign-off power and IR-drop figures
+   * - 16
+     - A bad-map write did not reach rows that the streams already held or had
+       prefetched, so a channel marked bad between views was still used as
+       good data.
+     - serious
+     - A bad-map write refreshes every held and prefetched copy of its row and
+       any fetch in flight. A sample accepted two cycles after the SRAM write
+       gets the new bit (interface, Maps during processing).
+     - ``views``: set and cleared in both maps, in the current row, the
+       prefetched row and mid-row, on all four streams

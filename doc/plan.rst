@@ -545,3 +545,11 @@ it, so that flops on the two sides of a partition boundary see nearly the same
 edge. The port registers at the west and east edges are balanced to each other.
 SRAM clock pins are taken off the macro tree and hung on the register tree
 about 50 ps early, because the SRAMs ask for 50 ps of hold on every input.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bc6f007``, which holds the fixes of the second
+design review. Coverage runs in continuous integration from that commit on.
+Every later change to ``rtl/`` must name its reason in its commit message: a
+report, a review finding or a failing test.
