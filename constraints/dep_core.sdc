@@ -73,11 +73,10 @@ if {$mode eq "func"} {
   # The synchronizers release the resets, so the wires have no hold requirement
   set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 } else {
-  # With the synchronizers bypassed in test mode, the resets are plain inputs
-  set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports rst_n]
-  set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-  set_input_delay {*}$register_clock -max [expr {$register_period / 2}] [get_ports reg_rst_n]
-  set_input_delay {*}$register_clock -min 0 [get_ports reg_rst_n]
+  # Both resets are held inactive while the chains shift. Test mode bypasses
+  # the synchronizers, so a reset would otherwise reach the other domain's
+  # request synchronizer as a data path under the crossing bound.
+  set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 }
 
 # Clock domain crossings. The register port reaches the core clock by a

@@ -100,7 +100,7 @@ def read_session(log_path, mode, corner, checks, status):
             if text.startswith("error "):
                 problems.append(text[len("error "):])
                 continue
-            if re.match(r"(session |linked: |port budgets of )", text):
+            if re.match(r"(session |linked: |port budgets of |dangling outputs \d+$)", text):
                 lines.append(text)
                 continue
             if re.match(r"unannotated \S+$", text):

@@ -121,17 +121,35 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
   stop "cannot read report_parasitic_annotation: $report"
 }
-say "annotation unannotated $unannotated partial $partial"
-if {$unannotated || $partial} {
+# Leave out outputs that drive no load, such as the tree builder's dummy
+# loads: they have no wire to annotate
+set dangling 0
+if {$unannotated} {
   set report [capture {report_parasitic_annotation -report_unannotated}]
-  set shown 0
+  set loaded {}
+  set section ""
   foreach line [split $report "\n"] {
-    if {[regexp {^ (\S+)$} $line -> pin] && $shown < 10} {
-      say "unannotated $pin"
-      incr shown
+    if {[string match "*partially unannotated*" $line]} {
+      set section partial
+    } elseif {[string match "*unannotated drivers*" $line]} {
+      set section none
+    }
+    if {$section ne "none" || ![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0)} {
+      incr dangling
+    } else {
+      lappend loaded $name
     }
   }
+  set unannotated [llength $loaded]
+  say "dangling outputs $dangling"
+  foreach pin [lrange $loaded 0 9] {
+    say "unannotated $pin"
+  }
 }
+say "annotation unannotated $unannotated partial $partial"
 
 # Slack of each check, and the worst paths
 set report_file [open $::env(REPORT) w]

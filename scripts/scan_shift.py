@@ -361,7 +361,15 @@ def check_chains(netlist, plan, max_length):
         for flop in chain["flops"]:
             on_chains.setdefault(flop, []).append(index)
     scan_flops = [cell for cell in netlist.cells if netlist.kind(cell) == "scan"]
-    missing = sorted(cell for cell in scan_flops if cell not in on_chains)
+
+    # Spare flops for later ECOs drive nothing, so they are left off the chains
+    def is_spare(cell):
+        output = netlist.pin(cell, "QN")
+        return output is None or not netlist.loads.get(output)
+    spares = sorted(cell for cell in scan_flops if cell not in on_chains and is_spare(cell))
+    if spares:
+        say(f"note: {len(spares)} scan flops drive nothing (spares, first {', '.join(spares[:3])}) and are left off the chains")
+    missing = sorted(cell for cell in scan_flops if cell not in on_chains and cell not in spares)
     shared = sorted(cell for cell, indices in on_chains.items() if len(indices) > 1)
     if missing:
         say(f"FAIL {len(missing)} of {len(scan_flops)} scan flops are on no chain, first {', '.join(missing[:3])}")

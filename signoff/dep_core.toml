@@ -45,7 +45,7 @@ modes = ["func"]
 output_ns = [0.0, 0.225]
 
 [[timing.port]]
-name = ["sample*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "rst_n", "reg_rst_n", "scan_in*"]
+name = ["sample*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
@@ -106,3 +106,8 @@ scheme = "qualified"
 from = ["u_registers.read_data"]
 to = ["u_reg_port.reg_rdata"]
 reason = "held by the core until the request falls; loaded on the synchronized acknowledge"
+
+# The workload run loads its maps on a fast register clock to keep the bench
+# short; power is taken from the same run with reg_clk at its signed-off 20 ns
+[power]
+workload = "+test=workload +reg_ns=20"
