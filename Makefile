@@ -260,8 +260,24 @@ $(CORE)/4_cts.odb: $(CORE)/3_place.odb $(addprefix flow/dep_core/,clock.tcl cloc
 $(CORE)/5_1_grt.odb: $(CORE)/4_cts.odb flow/dep_core/legalize.tcl
 	$(ORFS_CORE) do-5_1_grt
 
-$(CORE)/5_route.odb: $(CORE)/5_1_grt.odb
-	$(ORFS_CORE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(CORE)/5_3_fillcell.odb: $(CORE)/5_1_grt.odb
+	$(ORFS_CORE) do-5_2_route do-5_3_fillcell
+
+# Routed closure ECO: threshold-voltage swaps for the last slew, setup and
+# hold misses, chosen on extracted wires at both corners and made in a
+# session of their own
+CORE_SLOW_LIBS = $(call flow_libs,SS) $(SLICE)/views/dep_slice_slow.lib
+CORE_FAST_LIBS = $(call flow_libs,FF) $(SLICE)/views/dep_slice_fast.lib
+$(CORE)/5_route.odb: $(CORE)/5_3_fillcell.odb flow/dep_core/closure.tcl flow/lib/swap_masters.tcl $(CORE_SDC)
+	$(ANALYSIS) INPUT_DATABASE=$< SWAPS=$(CORE)/reports/closure_swaps.tsv ECO_DIR=$(CORE)/reports \
+	  SDC_FILE=constraints/dep_core_func.sdc SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" \
+	  RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/dep_core/closure.tcl > $(CORE)/logs/5_4_closure.log || \
+	  { tail -5 $(CORE)/logs/5_4_closure.log; exit 1; }
+	@grep "^closure:" $(CORE)/logs/5_4_closure.log
+	INPUT_DATABASE=$< OUTPUT_DATABASE=$@ SWAPS=$(CORE)/reports/closure_swaps.tsv \
+	  $(OPENROAD) flow/lib/swap_masters.tcl > $(CORE)/logs/5_4_swap.log
+	@grep "^swap:" $(CORE)/logs/5_4_swap.log
+	cp $(CORE)/5_1_grt.sdc $(CORE)/5_route.sdc
 
 # Final database, and the GDS with the slice's own layout
 $(CORE)/6_final.odb: $(CORE)/5_route.odb flow/dep_core/final.tcl

@@ -183,7 +183,9 @@ configuration.
      - Already handled: the sign-off command adds each hardened slice's own
        measured power (SRAMs included) to the core's analysis unless the
        configuration overrides it, and the configuration does not.
-     - The core's sign-off power and IR-drop figures
+     - The core's drop analysis after run 7 draws 39.7 mW at each slice (30.6 mW
+       of it in its SRAMs), 6.1 mW at each bad-map SRAM and 6.4 mW of the top's
+       own cells, 177.5 mW in all
    * - 16
      - A bad-map write did not reach rows that the streams already held or had
        prefetched, so a channel marked bad between views was still used as

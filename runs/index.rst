@@ -82,3 +82,23 @@ sign-off deck's judged markers.
      - 0, 0
      - 4,550
      - :doc:`004-slice-first-full-pass`
+   * - 7
+     - core
+     - GDS, sign-off run whole
+     - −24.6
+     - −320.8
+     - −5.5
+     - 0
+     - 0, DRC_CORE
+     - AREA_CORE
+     - :doc:`005-core-first-full-pass`
+   * - 8
+     - core
+     - closure ECO on a copy, timing sign-off only
+     - +22.2
+     - 0
+     - +1.9
+     - 0
+     - not run
+     - AREA_CORE
+     - :doc:`006-core-closure-eco`
