@@ -100,12 +100,19 @@ gatesim, lvs and mutants, and failed these:
    FAIL  power        period/reg_clk: the workload runs reg_clk at 0.7 ns
    ERROR ir           the workload's power is not known
 
-The last checks of the run add two more failures, and ``drc`` DRC_RESULT:
+The last checks of the run add three more failures:
 
 .. code-block:: text
 
    FAIL  clocks       port_skew/func/SS/clk: 0.058289 ns (at most 0.045); 3 of 281 port registers over
                       slew/func/TT: 101.17 ps (at most 60); 230 of 2991 pins over
+   FAIL  drc          rule/M6.W.2: 407 of 'Max. vertical width of M6 : 640nm'; stock blocks have none
+                      rule/V7.M7.EN.1: 97 of 'Min. enclosure of V7 by M7 on at least two opposite sides'
+
+The DRC markers (on 260 of the die's 1,300 windows) lie where the core's M5
+straps cross its M8 straps, so the via stacks of the power grid are the first
+suspect, with M6 landing pads as wide as the M8 strap. That is not confirmed
+yet.
 
 A timing, power and drop run with the two mends below
 (``--only power,ir,sdc,slack,electrical``) showed the static drop:

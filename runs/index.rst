@@ -89,8 +89,8 @@ sign-off deck's judged markers.
      - −320.8
      - −5.5
      - 0
-     - 0, DRC_CORE
-     - AREA_CORE
+     - 0, 504
+     - 2,598
      - :doc:`005-core-first-full-pass`
    * - 8
      - core
@@ -100,5 +100,5 @@ sign-off deck's judged markers.
      - +1.9
      - 0
      - not run
-     - AREA_CORE
+     - 2,598
      - :doc:`006-core-closure-eco`

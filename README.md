@@ -15,8 +15,8 @@ The picture is the routed slice of run 6 in [runs/index.rst](runs/index.rst):
 the four gain SRAMs in columns at the west and east edges, the coefficient SRAM
 near the north edge, and the data path between them.
 
-The slice is **signed off** (`SIGNOFF PASS`, run 6, flow commit `1c6c304`).
-The core is routed to GDS with its hand-off views, and the sign-off command has run whole on it (run 7), but it is **not signed off**: its static IR drop, setup, hold, slew, port skew and clock slew are open (see below and `signoff/pending`).
+The slice is **signed off** (`SIGNOFF PASS`, run 6, flow commit `1c6c304`). The core's whole sign-off run (run 7, commit `dc29f57` with the quarter-period scan budget) passed 23 checks and failed power, ir, drc, slack, clocks, electrical and record; power and two shift-mode timing items were then mended in the configuration and constraints.
+The core is routed to GDS with its hand-off views, and the sign-off command has run whole on it (run 7), but it is **not signed off**: its static IR drop, DRC at the power grid's strap crossings, setup, hold, slew, port skew and clock slew are open (see below and `signoff/pending`).
 
 ## Targets and results
 
@@ -72,6 +72,9 @@ judges it:
   pins over the 60 ps clock-pin slew at TT (worst 101.2 ps). The top's registers spread
   over 202 ps, because the tree builder balances gated and free branches
   coarsely.
+- Core DRC (run 7): 407 markers of M6.W.2 (M6 wider than 640 nm) and 97 of
+  V7.M7.EN.1, where the core's M5 and M8 power straps cross; the grid's via
+  stacks are the first suspect.
 - Flat timing of the core fails (see Own checks), and the core has no row in
   `runs/signoff.csv` yet.
 - The I/O ECO.
