@@ -512,8 +512,16 @@ taps take 86 um² and its SRAMs 7,174 um². That is 11,789 um², or 53.0% of a
 112.34 x 197.84 um core, so the slice is 114.5 x 200 um with a 1.08 um margin.
 The core is four slices, three channels of 5 um, an east strip of 15 um and a
 margin of 1.08 um on each side, 490.16 um wide, and a slice height plus the
-north strip of 50 um and the margins, 252.16 um tall, a ratio of 1.94. The 5%
-growth is an estimate until a routed slice measures it.
+north strip of 50 um and the margins, 252.16 um tall, a ratio of 1.94.
+
+The first routed slice measured the growth. Its cells grew from 4,304 um² at
+placement to 4,475 um² routed (4.0%, with 850 hold buffers and the tree), and
+its taps take 75 um², so cells, taps and SRAMs fill 11,724 um² of the
+22,199 um² core, 52.81%. At 53.0% that area asks for a core of 22,121 um²,
+0.4% less than the one in use, which is within the target's point, so the
+outline stays 114.5 x 200 um for the slice and 490.16 x 252.16 um for the
+core, with channels of 5 um, an east strip of 15 um and a north strip of
+50 um (run 6 in the run records).
 
 Inside a slice the gain SRAMs stand in columns along the west and east edges
 with their pins facing inward, the coefficient SRAM stands near the north centre
