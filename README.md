@@ -34,7 +34,7 @@ the flow that made it. Sign-off figures of the slice come from the
 | Outline | about 2:1 | 490.16 x 252.16 um (1.94), from the routed slice's outline of 114.5 x 200 um | 6, 7 | met (layout check, run 7) |
 | Channels between slices | at most 10 um | 4.97 to 5.02 um | 7 | met (layout check) |
 | SLVT share | at most 25% of cells | slice 0.31% (106 of 34,742); core 1.83% (297 of 16,193) | 6, 7 | met |
-| Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 6.58% on VDD and 4.92% on VSS, worst at the slices' centres | 6, 7 | slice met; core open |
+| Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 6.58% on VDD and 4.92% on VSS, worst at the slices' centres (run after 7) | 6, 7 | slice met; core open |
 | Cells | slice 50,000, core 18,000 (twice the plan) | slice 32,718 synthesized (34,742 placed); core 11,414 synthesized | 6 | met |
 | SRAM orientation | R0, R180, MX, MY only | every SRAM at both levels | 6, 7 | met |
 
@@ -55,7 +55,8 @@ and the clock-path slew (not applicable, see below).
 Open, each in [signoff/pending](signoff/pending) where the sign-off command
 judges it:
 
-- Core static IR drop (run 7): 6.58% on VDD and 4.92% on VSS against 1.4%,
+- Core static IR drop (timing and power run after run 7, with the workload
+  mended): 6.58% on VDD and 4.92% on VSS against 1.4%,
   worst at the centres of the slices, where the analysis draws each slice's
   39.7 mW. The cause is not yet found: the M8 straps drop onto the slices' M5
   pins at a 20 um pitch, and how the analysis spreads a hardened block's
