@@ -126,10 +126,10 @@ eco-budget-bad: scripts/change_budget.py tests/cases/change_budget_moved.json te
 
 # Flat timing and scan shift of the ECO revision through the project's own
 # check targets, pointed at the ECO's folders and constraints. The flat
-# timing target has no setting for the constraints, so its command is given
-# whole.
+# timing and clock-slew targets have no setting for the constraints, so
+# their commands are given whole.
 ECO_CHECKS = CHECK_CORE=$(ECO_CORE) CHECK_SLICE=$(ECO_SLICE) CHECKS=$(ECO)/checks
-.PHONY: eco-flat-timing eco-scan-shift
+.PHONY: eco-flat-timing eco-scan-shift eco-clock-slew
 eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS) \
 	  FLAT_TIMING="$(PYTHON) scripts/flat_timing.py --core $(ECO_CORE) --slice $(ECO_SLICE) --jobs $(CHECK_THREADS) \
@@ -137,3 +137,8 @@ eco-flat-timing:
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift LEVEL=dep_core $(ECO_CHECKS)
+
+eco-clock-slew:
+	$(MAKE) --no-print-directory clock-slew LEVEL=dep_core $(ECO_CHECKS) \
+	  CLOCK_SLEW="$(PYTHON) scripts/clock_slew.py --slice-views $(ECO_SLICE)/views --jobs $(CHECK_THREADS) \
+	  --sdc func=$(ECO_SDC)/dep_core_func.sdc --sdc shift=$(ECO_SDC)/dep_core_shift.sdc"

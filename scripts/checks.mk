@@ -6,9 +6,10 @@ CHECKS := $(BUILD)/checks
 
 # Four-state reset simulation, on the RTL or, with XSIM_NETLIST, on netlists
 XSIM_NETLIST ?=
+XSIM_ARGS ?=
 .PHONY: xsim xsim-bad xsim-bad-reset
 xsim:
-	scripts/xsim_reset.sh $(XSIM_NETLIST)
+	scripts/xsim_reset.sh $(XSIM_ARGS) $(XSIM_NETLIST)
 
 # The simulation must fail on an RTL copy whose slice keeps map_error through reset
 xsim-bad: scripts/xsim_reset.sh tests/xsim/dep_core_xsim_tb.sv tests/cases/xsim_bad/unreset_map_error.patch
@@ -176,57 +177,137 @@ ir-feed-bad: scripts/ir_feed.py scripts/ir_feed.tcl tests/cases/ir_feed_sparse_s
 	  { echo "ir-feed-bad: missed '$$expected'"; exit 1; }; done
 	@echo "ir-feed-bad: the check failed the missing and sparse stacks as expected"
 
-# Sign-off of both levels. From a clean checkout this builds both levels to
-# GDS and their views, otherwise make rebuilds what is stale. Then the
-# sign-off command judges the slice and the core, and every own check runs
-# on the final results. Each step logs to its own file and adds a row to the
-# summary, and the target fails if any step failed. An OPEN verdict of the
-# sign-off command (every failure on the pending list) exits 0 and counts
-# as it does there.
+# Sign-off of both levels of both revisions. From a clean checkout this builds
+# the base revision's slice and core to GDS with their views, then the I/O
+# ECO revision from the routed base, runs the sign-off command with the
+# release bars on each level of each revision, and every own check on the
+# final results. Each step logs to its own file and writes one row
+# (scripts/signoff_step.sh); the summary lists the rows in the order below
+# and the target fails if any row failed. Up to SIGNOFF_STEP_JOBS steps run
+# side by side, a flow step with NUM_CORES threads, a sign-off run with
+# SIGNOFF_JOBS and a check with CHECK_THREADS. A step runs once the steps
+# whose results it reads have ended; a step whose build failed stops the
+# steps that need its results, which then fail as not run. With the release
+# bars, an open item of the sign-off command fails its run. If the checkout
+# is clean and at the commit of an earlier invocation whose steps did not
+# all end, the rows that it wrote are kept and only the missing steps run
+# (scripts/signoff_rows.sh).
 SIGNOFF_DIR := $(CHECKS)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
-FINAL_NETLISTS := $(CHECK_CORE)/views/dep_core.v $(CHECK_SLICE)/views/dep_slice.v
-FINAL_DATABASES := $(CHECK_SLICE)/6_final.odb $(CHECK_CORE)/6_final.odb
-
-# Run one step: $(1) name, $(2) command, $(3) pattern of the verdict lines,
-# of which the last of each tool goes into the summary (without a pattern,
-# the log's last line)
-define signoff_step
-	@echo "signoff: $(1), log in $(SIGNOFF_DIR)/$(1).log"
-	@if $(2) > $(SIGNOFF_DIR)/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
-	line=$$($(if $(3),grep -E '$(3)' $(SIGNOFF_DIR)/$(1).log | $(last_of_each),tail -n 1 $(SIGNOFF_DIR)/$(1).log)); \
-	case "$$verdict $$line" in \
-	  "pass "*"SIGNOFF OPEN"*) verdict=open ;; \
-	  "pass "*"N/A"*) verdict=n/a ;; \
-	esac; \
-	printf '%-17s %-5s %s\n' "$(1)" "$$verdict" "$$line" | tee -a $(SIGNOFF_SUMMARY)
-endef
-last_of_each = awk -F: '{ if (!($$1 in last)) order[++count] = $$1; last[$$1] = $$0 } \
-  END { for (i = 1; i <= count; i++) printf "%s%s", (i > 1 ? " / " : ""), last[order[i]] }'
+SIGNOFF_STEP_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN = signoff run --release -j $(SIGNOFF_JOBS)
+SIGNOFF_STEP = scripts/signoff_step.sh $(SIGNOFF_DIR)
 VERDICT := ^[a-z_]+: (PASS|FAIL|N/A) |^check: (all passed|[0-9]+ checks failed)
+SUBMAKE = $(MAKE) --no-print-directory -j1
+FINAL_NETLISTS = $(CHECK_CORE)/views/dep_core.v $(CHECK_SLICE)/views/dep_slice.v
+FINAL_DATABASES = $(CHECK_SLICE)/6_final.odb $(CHECK_CORE)/6_final.odb
+ECO_NETLISTS = $(ECO_CORE)/views/dep_core.v $(ECO_SLICE)/views/dep_slice.v
+ECO_DATABASES = $(ECO_SLICE)/6_final.odb $(ECO_CORE)/6_final.odb
 
-.PHONY: signoff
+# Steps in the order of the summary: the builds, the sign-off runs, the own
+# checks of the base revision, then those of the ECO revision
+SIGNOFF_STEPS := flow-slice flow-core flow-eco \
+  signoff-slice signoff-core signoff-slice-eco signoff-core-eco eco-budget \
+  ir-feed flat-timing scan-shift-slice scan-shift-core clock-slew-slice clock-slew-core \
+  layout-slice layout-core xsim-final vt-share-final \
+  ir-feed-eco eco-flat-timing eco-scan-shift eco-clock-slew eco-port-check eco-xsim eco-vt-share
+
+.PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 signoff:
-	@rm -rf $(SIGNOFF_DIR)
-	@mkdir -p $(SIGNOFF_DIR)
-	$(call signoff_step,flow-slice,$(MAKE) --no-print-directory final-slice views-slice,)
-	$(call signoff_step,flow-core,$(MAKE) --no-print-directory final-core views-core,)
-	@if grep -Eq "^flow-(slice|core) +FAIL" $(SIGNOFF_SUMMARY); then \
-	  echo "signoff: FAIL the flow stopped, so nothing is judged on older results"; exit 1; fi
-	$(call signoff_step,signoff-slice,signoff run signoff/dep_slice.toml,^SIGNOFF )
-	$(call signoff_step,signoff-core,signoff run signoff/dep_core.toml,^SIGNOFF )
-	$(call signoff_step,ir-feed,$(MAKE) --no-print-directory ir-feed,$(VERDICT))
-	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing,$(VERDICT))
-	$(call signoff_step,scan-shift-slice,$(MAKE) --no-print-directory scan-shift LEVEL=dep_slice,$(VERDICT))
-	$(call signoff_step,scan-shift-core,$(MAKE) --no-print-directory scan-shift LEVEL=dep_core,$(VERDICT))
-	$(call signoff_step,clock-slew-slice,$(MAKE) --no-print-directory clock-slew LEVEL=dep_slice,$(VERDICT))
-	$(call signoff_step,clock-slew-core,$(MAKE) --no-print-directory clock-slew LEVEL=dep_core,$(VERDICT))
-	$(call signoff_step,layout-slice,$(MAKE) --no-print-directory layout-check LEVEL=dep_slice,$(VERDICT))
-	$(call signoff_step,layout-core,$(MAKE) --no-print-directory layout-check LEVEL=dep_core,$(VERDICT))
-	$(call signoff_step,xsim-final,$(MAKE) --no-print-directory xsim XSIM_NETLIST="$(FINAL_NETLISTS)",$(VERDICT))
-	$(call signoff_step,vt-share-final,$(MAKE) --no-print-directory vt-share ODB="$(FINAL_DATABASES)",$(VERDICT))
+	@scripts/signoff_rows.sh $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_STEP_JOBS) signoff-steps
+	@rm -f $(SIGNOFF_SUMMARY)
+	@for step in $(SIGNOFF_STEPS); do \
+	  if [ -s $(SIGNOFF_DIR)/rows/$$step.row ]; then cat $(SIGNOFF_DIR)/rows/$$step.row; \
+	  else printf '%-19s %-5s %s\n' $$step FAIL "no row: the step did not end"; fi; done > $(SIGNOFF_SUMMARY)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -Eq "^\S+ +FAIL" $(SIGNOFF_SUMMARY); then \
-	  echo "signoff: FAIL $$(grep -Ec '^\S+ +FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
+	  echo "signoff: FAIL $$(grep -Ec '^\S+ +FAIL' $(SIGNOFF_SUMMARY)) of $(words $(SIGNOFF_STEPS)) steps failed"; exit 1; fi
 	@echo "signoff: every step passed or is open or not applicable as its row says"
+
+# The steps of the critical chain come first, so that make starts them first
+signoff-steps: signoff-step-flow-eco signoff-step-signoff-core-eco $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+# The step harness must fail a step whose log has no verdict line and a step
+# behind a failed one, and pass a step with a passing verdict
+.PHONY: signoff-step-bad
+signoff-step-bad: scripts/signoff_step.sh
+	@rm -rf $(CHECKS)/signoff_step_bad
+	@scripts/signoff_step.sh $(CHECKS)/signoff_step_bad silent "$(VERDICT)" -- true > /dev/null
+	@scripts/signoff_step.sh $(CHECKS)/signoff_step_bad after-silent "$(VERDICT)" silent -- echo "check: all passed" > /dev/null
+	@scripts/signoff_step.sh $(CHECKS)/signoff_step_bad good "$(VERDICT)" -- echo "check: all passed" > /dev/null
+	@scripts/signoff_step.sh $(CHECKS)/signoff_step_bad failing "$(VERDICT)" -- sh -c 'echo "check: 2 checks failed"; exit 1' > /dev/null
+	@cat $(CHECKS)/signoff_step_bad/rows/*.row
+	@for expected in "^silent +FAIL .*no verdict line" "^after-silent +FAIL +not run: step silent did not pass" \
+	  "^good +pass .*check: all passed" "^failing +FAIL .*check: 2 checks failed"; do \
+	  cat $(CHECKS)/signoff_step_bad/rows/*.row | grep -Eq "$$expected" || \
+	  { echo "signoff-step-bad: missed '$$expected'"; exit 1; }; done
+	@echo "signoff-step-bad: the harness failed the silent step and the step behind it as expected"
+
+# Builds
+signoff-step-flow-slice:
+	@$(SIGNOFF_STEP) flow-slice "" -- $(SUBMAKE) final-slice views-slice
+signoff-step-flow-core: signoff-step-flow-slice
+	@$(SIGNOFF_STEP) flow-core "" flow-slice -- $(SUBMAKE) final-core views-core
+signoff-step-flow-eco: signoff-step-flow-core
+	@$(SIGNOFF_STEP) flow-eco "" flow-core -- $(SUBMAKE) eco-slice eco-core eco-views
+
+# Sign-off runs. The core's levels check reads its slice's report, and the
+# change budget reads all four.
+signoff-step-signoff-slice: signoff-step-flow-slice
+	@$(SIGNOFF_STEP) signoff-slice "^SIGNOFF " flow-slice -- $(SIGNOFF_RUN) signoff/dep_slice.toml
+signoff-step-signoff-core: signoff-step-flow-core signoff-step-signoff-slice
+	@$(SIGNOFF_STEP) signoff-core "^SIGNOFF " flow-core -- $(SIGNOFF_RUN) signoff/dep_core.toml
+signoff-step-signoff-slice-eco: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) signoff-slice-eco "^SIGNOFF " flow-eco -- \
+	  $(SIGNOFF_RUN) signoff/dep_slice_eco.toml -D eco=$(ECO) --out $(ECO_SIGNOFF)/dep_slice-eco
+signoff-step-signoff-core-eco: signoff-step-flow-eco signoff-step-signoff-slice-eco
+	@$(SIGNOFF_STEP) signoff-core-eco "^SIGNOFF " flow-eco -- \
+	  $(SIGNOFF_RUN) signoff/dep_core_eco.toml -D eco=$(ECO) -D slice_report=$(ECO_SIGNOFF)/dep_slice-eco/report.json \
+	  --out $(ECO_SIGNOFF)/dep_core-eco
+signoff-step-eco-budget: signoff-step-signoff-slice signoff-step-signoff-core signoff-step-signoff-slice-eco signoff-step-signoff-core-eco
+	@$(SIGNOFF_STEP) eco-budget "^change_budget: (pass|FAIL) " -- $(SUBMAKE) eco-budget
+
+# Own checks of the base revision
+signoff-step-ir-feed: signoff-step-signoff-core
+	@$(SIGNOFF_STEP) ir-feed "$(VERDICT)" flow-core -- $(SUBMAKE) ir-feed
+signoff-step-flat-timing: signoff-step-flow-core
+	@$(SIGNOFF_STEP) flat-timing "$(VERDICT)" flow-core -- $(SUBMAKE) flat-timing
+signoff-step-scan-shift-slice: signoff-step-flow-slice
+	@$(SIGNOFF_STEP) scan-shift-slice "$(VERDICT)" flow-slice -- $(SUBMAKE) scan-shift LEVEL=dep_slice
+signoff-step-scan-shift-core: signoff-step-flow-core
+	@$(SIGNOFF_STEP) scan-shift-core "$(VERDICT)" flow-core -- $(SUBMAKE) scan-shift LEVEL=dep_core
+signoff-step-clock-slew-slice: signoff-step-flow-slice
+	@$(SIGNOFF_STEP) clock-slew-slice "$(VERDICT)" flow-slice -- $(SUBMAKE) clock-slew LEVEL=dep_slice
+signoff-step-clock-slew-core: signoff-step-flow-core
+	@$(SIGNOFF_STEP) clock-slew-core "$(VERDICT)" flow-core -- $(SUBMAKE) clock-slew LEVEL=dep_core
+signoff-step-layout-slice: signoff-step-flow-slice
+	@$(SIGNOFF_STEP) layout-slice "$(VERDICT)" flow-slice -- $(SUBMAKE) layout-check LEVEL=dep_slice
+signoff-step-layout-core: signoff-step-flow-core
+	@$(SIGNOFF_STEP) layout-core "$(VERDICT)" flow-core -- $(SUBMAKE) layout-check LEVEL=dep_core
+signoff-step-xsim-final: signoff-step-flow-core
+	@$(SIGNOFF_STEP) xsim-final "$(VERDICT)" flow-core -- $(SUBMAKE) xsim XSIM_NETLIST="$(FINAL_NETLISTS)"
+signoff-step-vt-share-final: signoff-step-flow-core
+	@$(SIGNOFF_STEP) vt-share-final "$(VERDICT)" flow-core -- $(SUBMAKE) vt-share ODB="$(FINAL_DATABASES)"
+
+# Own checks of the ECO revision. Its layout check is not run: that check
+# holds the pins to the base's plan, which the ECO changes on purpose, and
+# eco-port-check judges the moved pins instead.
+signoff-step-ir-feed-eco: signoff-step-signoff-core-eco
+	@$(SIGNOFF_STEP) ir-feed-eco "$(VERDICT)" flow-eco -- $(SUBMAKE) ir-feed CHECKS=$(ECO)/checks \
+	  IR_FEED_DATABASE=$(ECO_CORE)/6_final.odb IR_FEED_RUN=$(ECO_SIGNOFF)/dep_core-eco
+signoff-step-eco-flat-timing: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-flat-timing "$(VERDICT)" flow-eco -- $(SUBMAKE) eco-flat-timing
+signoff-step-eco-scan-shift: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-scan-shift "$(VERDICT)" flow-eco -- $(SUBMAKE) eco-scan-shift
+signoff-step-eco-clock-slew: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-clock-slew "$(VERDICT)" flow-eco -- $(SUBMAKE) eco-clock-slew
+signoff-step-eco-port-check: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-port-check "^ports: (pass|FAIL)" flow-eco -- $(SUBMAKE) eco-port-check
+signoff-step-eco-xsim: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-xsim "$(VERDICT)" flow-eco -- $(SUBMAKE) xsim XSIM_NETLIST="$(ECO_NETLISTS)" \
+	  XSIM_ARGS="--work $(ECO)/checks/xsim/netlist"
+signoff-step-eco-vt-share: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-vt-share "$(VERDICT)" flow-eco -- $(SUBMAKE) vt-share ODB="$(ECO_DATABASES)"
