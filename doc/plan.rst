@@ -801,9 +801,10 @@ On the routed core of run 10 the clock-pin slew came from the wires, not from
 the cells. The heads of the north region above slice 1 each drove 8 to 15 leaf
 buffers over about 80 um of M4 and M5: the head's own output switched in 39 ps,
 and its farthest loads saw 103 ps at TT. The leaf nets were routed on M2 and
-M3, at about twice the resistance of M4 and M5, because the flow's floorplan
-step sets a layer range for signal nets only, so the platform's lowest clock
-layer (M4) never reached the router. A leaf buffer that switched in 17 ps gave
+M3, at about twice the resistance of M4 and M5. The global router gives a
+clock layer range only to clock nets that drive no register, so leaf nets
+take the signal range, M2 to M7, whatever the clock range (run records, Run
+14). A leaf buffer that switched in 17 ps gave
 its 17 registers 74 to 78 ps.
 
 The routed stage ``flow/dep_core/clock_wires.tcl`` (measure) and
@@ -813,8 +814,8 @@ loads is split into two groups along the longer side of its loads' box, or
 three where it is over 80 ps, and a copy of its buffer on the same input takes
 each further group. Every buffer then stands at the middle of its own group,
 so no level is added and every sink keeps its depth in the tree. All these
-nets are then routed again with the platform's layer range, M4 to M7 for
-clock nets. The same stage gives every data driver within 5 ps of its slew
+nets are then routed again, with the platform's clock layer range (M4 to M7),
+which holds the level nets but not the leaf nets. The same stage gives every data driver within 5 ps of its slew
 limit at SS the cell of the same kind and Vt with about twice its drive. The
 cells that it adds, moves or resizes are legalized alone, with every other
 cell locked, and only their nets are routed again. The routed closure stage
@@ -827,9 +828,8 @@ more loads, and its copies stand at different distances from the parent, so
 sibling branches came up to 22 ps apart at FF and eight scan paths between
 them missed hold by up to 10.3 ps. The buffers that would mend them could not
 be routed within the time the router took (run records, Run 11). The lasting
-fix belongs in the tree stage: the layer range for clock nets given to the
-router before global routing, and a deeper tree in the north region that the
-tree builder balances itself.
+fix belongs in the tree stage: shorter leaf nets (smaller sink clusters) and
+a deeper tree in the north region that the tree builder balances itself.
 
 Power grid
 ~~~~~~~~~~

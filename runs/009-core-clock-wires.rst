@@ -16,9 +16,14 @@ Cause
 On run 10 the slew at the clock pins came from the wires. The tree builder's
 level nets in the north region above slice 1 each drove 8 to 15 leaf buffers
 over about 80 um of M4 and M5. The head switched in 39 ps, and its farthest
-loads saw 103 ps at TT. The leaf nets lay on M2 and M3, because the flow's
-floorplan step gives the router a layer range for signal nets only, so the
-platform's lowest clock layer (M4) was never set.
+loads saw 103 ps at TT. The leaf nets lay on M2 and M3. This record first
+gave the missing clock layer range as the reason (the flow's floorplan step
+sets a range for signal nets only); run 14 showed that to be wrong. The global
+router applies a clock layer range only to clock nets that drive no register,
+so the leaf nets take the signal range (M2 to M7) either way: run 10's tree
+routed with ``set_routing_layers -clock M4-M7`` gave the same global route,
+and the 273 leaf nets of run 11, routed again after the platform's range was
+read, still lie mostly on M2 and M3 (:doc:`012-clock-layer-trial`).
 
 .. code-block:: text
 
@@ -40,7 +45,8 @@ Repair and result
    closure: after    hold WNS SS   15.7 ps FF  -10.3 ps (8 ends)
 
 Of the 49 nets over 50 ps, 27 were split among copies of their buffer (32
-added) and all were routed again on M4 to M7. Six data drivers within 5 ps of
+added) and all were routed again, with the platform's clock layer range of M4
+to M7, which the router applies to the level nets only (run 14). Six data drivers within 5 ps of
 the 320 ps slew limit at SS got about twice their drive. Detailed routing of
 the 113 nets ended with no violation after about 85 minutes.
 
@@ -87,11 +93,11 @@ What follows
 
 Run 10 stays the base revision, and the default chain of ``make`` rebuilds
 it. The clock-pin slew stays open with run 10's figure after three attempts.
-The cause is now known, so the next rebuild of the core's tree should give
-the router the clock layer range before global routing (``FASTROUTE_TCL``
-with ``set_routing_layers -clock``) and let the tree builder cluster the
-north region with more levels, where it balances the branches itself. That
-rebuild takes the core from its tree stage onwards, about three hours.
+The next rebuild of the core's tree should shorten the leaf nets or lower
+their resistance, and let the tree builder cluster the north region with more
+levels, where it balances the branches itself. A clock layer range does not
+reach the leaf nets (:doc:`012-clock-layer-trial`). That rebuild takes the
+core from its tree stage onwards, about three hours.
 
 Not run on run 11: the sign-off command, flat timing and the own clock-slew
 check (the figures above come from the stage's own measuring sessions and an

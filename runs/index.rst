@@ -152,3 +152,13 @@ sign-off deck's judged markers.
      - 0, 0
      - 2,323
      - :doc:`011-io-eco`
+   * - 14
+     - core
+     - clock layer range, leaf clusters and buffer distance on run 10's placement, to global route
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - not recorded
+     - :doc:`012-clock-layer-trial`

@@ -130,9 +130,9 @@ foreach inst $locked {
 check_placement
 
 # Route the touched nets again. The platform's routing settings, read
-# here, hold clock nets to M4 and above, which the flow's floorplan never
-# set, so its leaf wires lie on M2 and M3 at twice the resistance of M4 and
-# M5.
+# here, hold the level nets of the tree to M4 and above; the global router
+# gives leaf nets (those that drive registers) the signal range whatever the
+# clock range, so they may still use M2 and M3.
 foreach net [lsort -unique $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -119,10 +119,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - Core clock-pin slew: 60 of 3,001 pins over 60 ps at TT (worst 77.8 ps), and
   `make clock-slew` finds 38 tree pins over the SDC's 78 ps at SS (worst
   108.4 ps). Three attempts have missed it (runs 7, 10 and 11). The cause is
-  in the wires: the flow never gave the router a layer range for clock nets,
-  so leaf nets lie on M2 and M3, and the tree builder's level nets in the north
-  region drive 8 to 15 buffers each. Run 11 split those nets and routed them
-  again on M4 to M7 on the routed core (`make CORE_CLOCK_REPAIR=1`): every
+  in the wires: leaf nets lie on M2 and M3, since the global router keeps
+  them on the signal range whatever the clock range (run 14 showed this; run
+  11's record first blamed the missing clock range), and the tree builder's
+  level nets in the north region drive 8 to 15 buffers each. Run 14 tried the
+  clock range, smaller leaf clusters and a buffer distance at global route;
+  none came near the limit ([run 14](runs/012-clock-layer-trial.rst)). Run 11 split those nets and routed them
+  again on the routed core (`make CORE_CLOCK_REPAIR=1`): every
   register clock pin came within 46.9 ps at TT, but the split branches came
   up to 22 ps apart at FF, eight scan paths missed hold by up to 10.3 ps, and
   the hold buffers' routing did not converge, so run 10 stays the base
