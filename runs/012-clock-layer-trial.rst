@@ -4,8 +4,9 @@ Run 14: clock layer range and tree settings, judged at global route
 Run 11 named the missing clock layer range as the cause of the leaf nets on
 M2 and M3 and of the core's clock-pin slew (60 of 3,001 register clock pins
 over 60 ps at TT, worst 77.8 ps, run 10). Before a rebuild of the core's tree
-stage with that range, three changes were tried on run 10's placement, each
-through the tree and global-route stages only (4 threads), and judged on the
+stage with that range, four changes were tried on run 10's placement, each
+through the tree and global-route stages, or the global-route stage alone
+(14a, 14d), with 4 threads, and judged on the
 global router's parasitics at TT with ``scripts/grt_clock_slew.tcl``. None
 was taken: the base revision stays run 10's, and the flow is unchanged.
 
@@ -55,6 +56,11 @@ Trials
      - 194 of 4,383 (111.3 ps)
      - 126 (111.3 ps at ``u_ref_log.entries[5].high_value[19]``)
      - +139.0, +21.1
+   * - 14d
+     - run 10's tree, global-route capacity adjustment 0.8 on M2 and M3
+     - 151 of 4,385 (102.5 ps); 210,448 vias against 145,553
+     - 74 (84.3 ps at ``u_ref_log.entries[0].high_value[0]``)
+     - +166.3, +8.3
 
 Why the clock layer range changes nothing
 -----------------------------------------
@@ -80,7 +86,10 @@ Smaller leaf clusters (14b) shorten the leaf nets and take the register pins
 over 60 ps from 133 to 85 on this measure, but add level-net loads, so the
 worst clock pin rises to 118.2 ps, and the setup margin at TT falls by 56 ps.
 Buffers every 30 um along the tree's wires (14c) leave the register pins
-where they were and slow the slowest. Neither reaches the limit.
+where they were and slow the slowest. Pushing every net off M2 and M3 (14d)
+halves the register pins over 60 ps but leaves the worst at 84.3 ps, costs
+45% more vias and 10 ps of hold margin at TT, and moves the data wires too. None
+reaches the limit.
 
 What follows
 ------------
@@ -100,7 +109,9 @@ Each trial ran ``make -f $FLOW_HOME/Makefile do-cts do-5_1_grt`` with the
 core's configuration in a folder of its own, from a copy of run 10's
 ``3_place.odb``, with ``CTS_CLUSTER_SIZE=10 CTS_CLUSTER_DIAMETER=15`` (14b) or
 an added ``-distance_between_buffers 30`` in the tree builder's arguments
-(14c); 14a added the range in the global-route hook. The measure:
+(14c); 14a added the range in the global-route hook, and 14d
+``set_global_routing_layer_adjustment M2 0.8`` and the same on M3 after the
+core's own hook. The measure:
 
 .. code-block:: text
 

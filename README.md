@@ -123,7 +123,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   them on the signal range whatever the clock range (run 14 showed this; run
   11's record first blamed the missing clock range), and the tree builder's
   level nets in the north region drive 8 to 15 buffers each. Run 14 tried the
-  clock range, smaller leaf clusters and a buffer distance at global route;
+  clock range, smaller leaf clusters, a buffer distance and emptier M2 and M3
+  at global route;
   none came near the limit ([run 14](runs/012-clock-layer-trial.rst)). Run 11 split those nets and routed them
   again on the routed core (`make CORE_CLOCK_REPAIR=1`): every
   register clock pin came within 46.9 ps at TT, but the split branches came
