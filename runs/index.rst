@@ -162,3 +162,23 @@ sign-off deck's judged markers.
      - not routed
      - not recorded
      - :doc:`012-clock-layer-trial`
+   * - 15
+     - slice and core
+     - ``make signoff`` from a clean checkout: both levels to GDS and views, release sign-off, own checks; ECO stopped at its routing
+     - +19.3, +18.95
+     - 0, 0
+     - +9.3, −4.45
+     - 0, 0
+     - 0, 0
+     - 4,082, 2,336
+     - :doc:`013-clean-signoff`
+   * - 16
+     - core
+     - routed hold buffers on run 15, stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 220 (stopped)
+     - not recorded
+     - :doc:`013-clean-signoff`
