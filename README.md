@@ -31,13 +31,14 @@ its own ECO sign-off with a `[frozen]` table against the base slice shows no
 change (run 13).
 
 The core is routed to GDS with its hand-off views in both revisions and is
-**not signed off**. Its setup, hold, port skew, power, LVS, DRC, routing and
-every other timing and layout check pass (run 12, the base's whole sign-off
+**not signed off**. In release 1.0 (run 10's layout) its setup, hold, port
+skew, power, LVS, DRC, routing and every other timing and layout check pass
+(run 12, the base's whole sign-off
 in one run with the release bars: 26 checks pass; run 13 for the ECO). Open in
 both revisions are the static IR drop (a fault of the analysis, with the
 project's own check standing in and also failing on its bound), 60 clock pins
 over the 60 ps clock-pin slew at TT and two data pins 8 ps over the slew limit
-(see `signoff/pending`).
+(`signoff/pending` now holds the figures of run 15, below).
 
 The first `make signoff` from a clean checkout (run 15, commit `239f877`,
 whose design files are release 1.0's) rebuilt the slice byte for byte and
