@@ -199,9 +199,10 @@ VSS  25      4.28 + 20k, k = 0 to 24
 VDD  24      14.28 + 20k, k = 0 to 23
 ===  ======  ========================
 
-Below them, horizontal M8 straps of 1.6 um cross the whole block every 10 um
-for each net and drop through stacks to the slices' M5 pins and to the core's
-own M5 straps (``flow/dep_core/pdn.tcl``, plan, Power grid). Connect the
+Below them, horizontal M8 straps of 1.5 um cross the whole block every 5 um
+for each net (1.6 um every 10 um up to run 21, and in release 1.0) and drop
+through stacks to the slices' M5 pins and to the core's own M5 straps
+(``flow/dep_core/pdn.tcl``, plan, Power grid). Connect the
 chip's grid to every M9 strap of both nets. The drop analysis feeds each net
 over these pins, so every figure below counts from them, and whatever your
 grid drops before the pins comes on top.

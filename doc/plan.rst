@@ -898,9 +898,9 @@ channels. The static analysis runs at the typical corner, 0.7 V, so the core's
      - 5.4
      - vertical
    * - M8
-     - straps across the whole die, VDD and VSS 5 um apart
-     - 1.6
-     - 10
+     - straps across the whole die, VDD and VSS 2.5 um apart
+     - 1.5
+     - 5
      - horizontal
    * - M9
      - supply pins of the core
@@ -908,16 +908,27 @@ channels. The static analysis runs at the typical corner, 0.7 V, so the core's
      - 20
      - vertical
 
-A via stack joins every M8 strap to every slice pin that it crosses, about 420
+A via stack joins every M8 strap to every slice pin that it crosses, about 780
 for each net on each slice, and to every M5 strap of the core. Each stack has 7
 rows of cuts at a 78 nm pitch on V5, V6 and V7 (``-max_rows 7``), whatever the
 strap width, so that its M6 and M7 pads are 0.522 um tall. That keeps M6 within
 its 640 nm width limit (M6.W.2) and leaves 11 nm of M7 beyond the end cuts
 (V7.M7.EN.1). A stack across the full 1.6 um of the strap, as in run 7, breaks
-both rules. The M8 to M9 crossings have 14 by 14 cuts at a 114 nm pitch. M6
-and M7 carry no straps, since the core routes its signals over the slices on
-those layers. The pads take 10% of the M6 tracks over a slice, against 15% in
-run 7.
+both rules. The M8 to M9 crossings have cuts at a 114 nm pitch across both
+straps. M6 and M7 carry no straps, since the core routes its signals over the
+slices on those layers. The pads cross 21% of the M6 tracks over a slice
+(10% with the straps 10 um apart for each net, up to run 21, and 15% in run
+7); global route used 9.2% of M6 against 9.1% (run 22), with no overflow.
+
+The straps lie 5 um apart for each net, and their offset (0.6 um) is chosen
+for the slices' pins, which run 187.7 um from y = 2.15 to 189.83 um. A pin is
+fed along its whole length, so the drop in a segment of pin grows with the
+square of its length, and an end beyond the last stack drops as much as a
+gap between stacks twice as long. With 10 um for each net, one net's pins always ended 5.9 um or more
+from a stack (9.2 um on a short VSS pin over the west gain SRAM, whose upper
+end touched a strap by 2 nm and got no stack); with 5 um and this offset no
+end lies more than 2.0 um (VDD) or 3.2 um (VSS) from one. The 1.0 um between
+the straps is M8.S.8's spacing for edges over 1 um long.
 
 Drop estimate
 ^^^^^^^^^^^^^
@@ -929,13 +940,16 @@ A 7-row stack from M5 to M8 is therefore 4.0 ohm.
 
 A slice draws its current along the whole length of its M5 pins, because
 every row of the slice joins every pin. Each of the 21 VDD pins then carries
-2.7 mA over 198 um. Between two stacks 10 um apart, a pin drops
-w·L²·r/8 = 0.6 mV, each stack carries 0.135 mA (0.54 mV), and each M8 strap,
-fed by an M9 strap of its net every 20 um, drops 0.31 mV. The drop on a slice
-is therefore about 1.5 mV (0.21%). Over the gain SRAMs, which draw most of
+2.7 mA over 188 um. Between two stacks 5 um apart, a pin drops
+w·L²·r/8 = 0.17 mV, each stack carries 0.072 mA (0.29 mV), and each M8 strap,
+fed by an M9 strap of its net every 20 um, drops 0.17 mV. The drop on a slice
+is therefore about 0.63 mV (0.09%). Over the gain SRAMs, which draw most of
 the current along the slice's west and east edges, a pin carries about 2.5
-times the mean, and the estimate rises to 3.2 mV (0.46%). The same estimate
-gives 3.3 mV (0.47%) and 7.2 mV (1.0%) for the grid of run 7.
+times the mean, and the estimate rises to 1.6 mV (0.22%). The same estimate
+gives 1.5 mV (0.21%) and 3.2 mV (0.46%) with the straps 10 um apart (up to
+run 21), and 3.3 mV (0.47%) and 7.2 mV (1.0%) for the grid of run 7. It
+leaves out the ends beyond the last stack, which the project's own check
+(below) counts.
 
 Analysis
 ^^^^^^^^
@@ -964,29 +978,63 @@ mainly the distance from that node to the nearest strap.
      - 4.92% at (414.33, 103.46)
      - 3.05% at (376.43, 250.83)
      - 2.83% at (137.32, 250.56)
-   * - this grid
+   * - 10 um a net, on run 7's database
      - 4.21% at (60.08, 100.98)
      - 3.43% at (414.33, 103.46)
      - 1.33% at (137.32, 249.75)
      - 1.76% at (376.33, 250.56)
+   * - 10 um a net, run 15
+     - 3.57% at (60.08, 95.99)
+     - 3.96% at (416.39, 98.45)
+     - 0.70% at (1.57, 204.39)
+     - 0.81% at (172.31, 240.30)
+   * - 5 um a net, on run 15's database (run 22)
+     - 2.67% at (60.08, 95.99)
+     - 1.89% at (176.01, 98.45)
+     - 0.53% at (1.57, 204.39)
+     - 0.65% at (172.31, 240.30)
 
 The same hand calculation, with the current put where the analysis puts it,
-gives 46 mV for run 7 and 30 mV (VDD) and 26 mV (VSS) for this grid, against
+gives 46 mV for run 7 and 30 mV (VDD) and 26 mV (VSS) for the grid of 10 um a
+net on run 7's database, against
 the analysis' 46.0, 29.5 and 24.0 mV. The drop on the slices therefore cannot
 be judged by this analysis until it spreads a block's current along its pins.
 
-The worst of the top's own cells lie in the top row of the north strip. On VSS
-they are the clock tree's first buffers, which stand together at the east edge
-of the row beside the east bad-map SRAM, 4 um of rail from the nearest M5
-strap, because the SRAM's row halo keeps the rows 2 um away from it, and 7.5 um
-of M5 below the row is the nearest VSS M8 strap. Spreading those buffers
-along the row would shorten that path, which has not been tried yet.
+The worst of the top's own cells lie in the north strip. On VSS they are the
+clock tree's buffers in its top row, which stand together beside the east
+bad-map SRAM, 4 um of rail from the nearest M5 strap, because the SRAM's row
+halo keeps the rows 2 um away from it; on run 7's grid the nearest VSS M8
+strap lay 7.5 um of M5 below the row. On VDD the worst is the west end of a
+row of the strip, 13 um from the nearest VDD M9 strap. Spreading the clock
+buffers along the row would shorten the VSS path, which has not been tried.
 
 The figures come from ``signoff run signoff/dep_core.toml --only ir`` on the
-routed run-7 database, and, for this grid, from the same check on a copy of
-that database whose grid was rebuilt with ``flow/dep_core/pdn.tcl``. The
-columns for the top's cells give the worst drop of any other instance in the
-analysis' own voltage files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``).
+routed run-7 database; for the grid of 10 um a net, from the same check on a
+copy of that database whose grid was rebuilt with ``flow/dep_core/pdn.tcl``,
+and from run 15's whole sign-off; for the grid of 5 um a net, from the same
+check on a copy of run 15's routed database whose grid was rebuilt (run 22).
+The columns for the top's cells give the worst drop of any other instance in
+the analysis' own voltage files (``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``).
+
+The project's own check, ``make ir-feed``, puts each slice's current along its
+pins from the stacks that the layout holds and the resistances and power
+that the analysis took, and adds the analysis' worst drop over the top's own
+cells. On the same databases it gives, with the gain SRAMs' pins at 2.5 times
+the mean current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD (feed + top's cells)
+     - VSS (feed + top's cells)
+   * - 10 um a net, run 15
+     - 1.454% (0.755% + 0.699%)
+     - 2.074% (1.265% + 0.809%)
+   * - 5 um a net, on run 15's database (run 22)
+     - 0.784% (0.254% + 0.530%)
+     - 0.946% (0.291% + 0.655%)
 
 Design rules
 ^^^^^^^^^^^^

@@ -1,14 +1,17 @@
-# Hold repair of the core at global route, in a session of its own
+# Setup and hold repair of the core at global route, in a session of its own
 #
-# The flow's global-route stage repairs hold to its margin on the routes it
-# holds while repairing, and then legalizes and routes the changed nets
-# again. A new session on the stage's own database, with both corners, saw
-# 70 endpoints under that margin and 5 under zero at FF (worst -2.4 ps), at
-# the slices' inputs and scan ports (run 17), and the routed core kept those
-# misses whatever the flow's margin (runs 15 and 18). This stage reads the
-# database as the detailed router will, repairs hold again on a fresh global
-# route, legalizes only the new buffers, routes their nets and writes the
-# database back for detailed routing.
+# The flow's global-route stage repairs setup and hold to its margins on the
+# routes it holds while repairing, and then legalizes and routes the changed
+# nets again. A new session on the stage's own database, with both corners,
+# saw 70 endpoints under the hold margin and 5 under zero at FF (worst
+# -2.4 ps), at the slices' inputs and scan ports (run 17), and the routed
+# core kept those misses whatever the flow's margin (runs 15 and 18). Its
+# setup fared the same way: the stage ended near zero, and the new session
+# read -24 to -82 ps (run 22). This stage reads the database as the detailed
+# router will, repairs setup (GRT_SETUP_MARGIN, if set) and then hold
+# (GRT_HOLD_MARGIN) on a fresh global route, legalizes only the cells that
+# the repairs added or resized, routes their nets and writes the database
+# back for detailed routing, with the guides that it then follows.
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 define_corners slow fast
@@ -47,19 +50,36 @@ puts [format "grt_hold: before: worst hold %.2f ps, %d endpoints under the %s ps
 puts [format "grt_hold: before: worst setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
 # Repair, keeping the cells that exist where they are
-set before [llength [$block getInsts]]
 set known {}
 foreach inst [$block getInsts] {
-  dict set known [$inst getName] 1
+  dict set known [$inst getName] [[$inst getMaster] getName]
+}
+
+# Setup first, to its own margin. The flow's stage ends its setup repair
+# near zero on the routes that it holds, and the same database in a new
+# session read 20 to 60 ps worse whenever the grid or the placement changed
+# a little (run 22), as its hold did in run 17.
+if {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
+  puts [format "grt_hold: after setup repair: worst setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
+
+# The cells that the repairs added or resized are legalized; the rest stay
 set new_cells {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $known [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $known $name]} {
     lappend new_cells $inst
+    incr added
+  } elseif {[dict get $known $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+    incr resized
   }
 }
-puts "grt_hold: [llength $new_cells] hold buffers added"
+puts "grt_hold: $added cells added, $resized resized"
 
 global_route -start_incremental
 set saved [lock_others $new_cells]

@@ -14,8 +14,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # Place M5 straps in the strips and channels as closely as in the slices
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
 
-# Cross the slices' M5 pins with M8 every 10 um for each net
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# Cross the slices' M5 pins with M8 every 5 um for each net. A slice feeds
+# its pins along their whole length, so the drop along a pin grows with the
+# square of the distance between stacks, and most of it lay in the pins' end
+# segments (up to 9.2 um from the last stack at a pitch of 10). The 1.0 um
+# spacing is M8.S.8's for long edges; the 0.6 um offset puts a strap of each
+# net within 3.2 um of every slice pin's ends (plan, Power grid).
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 0.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
