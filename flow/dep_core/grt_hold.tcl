@@ -59,9 +59,22 @@ foreach inst [$block getInsts] {
 # near zero on the routes that it holds, and the same database in a new
 # session read 20 to 60 ps worse whenever the grid or the placement changed
 # a little (run 22), as its hold did in run 17.
+# Buffers are not removed: in run 23 the repair took a buffer out of the scan
+# enable's tree to speed a flow-only path, and left 94 scan inputs on one
+# BUFx5 at 356 ps of slew. repair_design then mends any net that the repair
+# left over its slew or capacitance limit.
+proc slew_violations {} {
+  sta::with_output_to_variable report {
+    report_check_types -max_slew -violators -format end
+  }
+  regexp -all {VIOLATED} $report
+}
 if {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne ""} {
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -verbose
-  puts [format "grt_hold: after setup repair: worst setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts [format "grt_hold: before: %d pins over their slew limit" [slew_violations]]
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  repair_design -verbose
+  puts [format "grt_hold: after setup repair: worst setup %.2f ps, %d pins over their slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [slew_violations]]
 }
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -verbose
 
@@ -91,6 +104,7 @@ estimate_parasitics -global_routing
 
 lassign [hold_figures] worst count
 puts [format "grt_hold: after: worst hold %.2f ps, %d endpoints under the %s ps margin" $worst $count $::env(GRT_HOLD_MARGIN)]
-puts [format "grt_hold: after: worst setup %.2f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "grt_hold: after: worst setup %.2f ps, %d pins over their slew limit" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [slew_violations]]
 write_db $::env(OUTPUT_DATABASE)
 puts "grt_hold: wrote $::env(OUTPUT_DATABASE)"
