@@ -192,3 +192,80 @@ In V6 the repair stopped at ``scan_out[1]``, an output fed from
 database times that path at +70.8 ps, and the register read-back at
 -29.8 ps. Two global routes of the same database differ by this much on these
 nets, so the figure at global route decides little here; run 23 routes V6.
+
+Run 23: the core routed on the new grid
+---------------------------------------
+
+V6's database went on through the committed chain (``make final-core``, 6
+threads; commit ``92e298f``): detailed route, fill, the closure swaps, the
+routed hold stage and the final stages.
+
+.. code-block:: text
+
+   detailed route: 7,021, 992, 730, 19, 8, 4, 4, 0 violations, 2 h 31 min with 6 threads
+   closure: before   SS setup WNS 11.4 ps, hold WNS SS 25.0 ps FF 2.5 ps, slew over limit SS 52 FF 0
+   closure: after    SS setup WNS 11.4 ps, hold WNS SS 25.0 ps FF 4.7 ps, slew over limit SS 39 FF 0
+   hold_buffers: 0 endpoints to repair, worst hold 4.7 ps at FF
+
+``signoff run signoff/dep_core.toml --only timing`` on it:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39; setup +11.366 ps (func SS), hold +3.814 ps (func FF)
+   PASS  parasitics, corners, exceptions, constrained, sdc
+   FAIL  electrical   slew/func/SS: 39 pins over; worst u_ref_log.entries[15].high_value[0]$_DFF_P_/SE
+                      0.3564 ns (at most 0.32)
+   OPEN  clocks       slew/func/TT: 78.081 ps (at most 60), u_registers.access_data[3]$_DFFE_PP_/CLK;
+                      81 of 3001 pins over
+
+The 39 slew pins are scan inputs on the scan enable's tree. Run 21's core
+(the flow of ``75ac5cd``) drives them from two BUFx5 buffers, with 44 and 51
+loads; here one buffer drives all 94, because the setup repair in the hold
+stage's session took the other out (``-repair_tns 100`` removes buffers) to
+speed the scan enable's path into the ``reg_clk`` registers, which only the
+flow times (sign-off holds the scan enable by case analysis in both modes).
+Vt swaps cannot mend a load, so the closure stage left 39 of 52 pins over.
+The stage now keeps buffers in that repair (``-skip_buffer_removal``) and
+runs ``repair_design`` after it (commit ``f9a3f57``). On V6's global route it
+then ends as follows, and on the committed grid (V0) too:
+
+.. code-block:: text
+
+   V6: before: worst setup -76.31 ps; 111 pins over their slew limit
+       after setup repair: worst setup -12.87 ps, 0 pins over their slew limit
+       310 cells added, 57 resized; after: worst hold 9.98 ps, 1 endpoints under the 10 ps margin
+   V0: before: worst setup -24.54 ps; 9 pins over their slew limit
+       after setup repair: worst setup 10.45 ps, 0 pins over their slew limit
+       after: worst hold 9.95 ps, worst setup 3.05 ps, 0 pins over their slew limit
+
+The drop of run 23, by the analysis (``--only ir``) and the project's check
+on that run:
+
+.. code-block:: text
+
+   FAIL  ir   drop/VSS: 1.8861 % (at most 1.4), 13.2 mV at u_slice1 (176.008, 98.453)
+              drop/VDD: 2.666 % (at most 1.4), 18.7 mV at u_slice0 (60.084, 95.992)
+   ir_feed: PASS VDD 0.783% within 1.4%   (feed 0.254% + core cells 0.529%)
+   ir_feed: PASS VSS 1.090% within 1.4%   (feed 0.432% + core cells 0.658%)
+
+A first ``--only ir`` run without ``power.macro_mw`` passed the analysis at
+0.66% (VSS) and 0.53% (VDD): with ``--only``, the command found no power for
+the slices and analysed the core's own cells alone, with no failing item; the
+ir-feed script failed that run (``the analysis gives u_slice0 no power``).
+The whole sign-off run takes the slices' power from their own run, as run 15
+and run 21 did (39.49 mW a slice).
+
+What follows
+------------
+
+- The grid of ``92e298f`` stays: the drop check passes on run 23 with 0.783%
+  and 1.090% against 1.4%, global route had no overflow, and detailed
+  routing ended clean. The sign-off's DRC on run 23 was started and had not
+  ended when this record was written; LVS and the rest of the sign-off did
+  not run on it.
+- The setup repair at global route stays, with the buffers kept and slew
+  mended after it (``f9a3f57``). A route of V6's database with that stage
+  and 8 threads was started and stopped in detailed routing, to leave the
+  machine to run 21's sign-off; no routed result of ``f9a3f57`` exists yet.
+- The next ``make signoff`` from a clean checkout builds both; until then the
+  drop check's pending row stays, with both runs' figures.

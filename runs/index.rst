@@ -222,3 +222,33 @@ sign-off deck's judged markers.
      - 0
      - not recorded
      - :doc:`014-hold-repair`
+   * - 21
+     - slice and core
+     - ``make signoff`` from a clean checkout at ``75ac5cd``: both revisions to GDS and views, release sign-off, own checks
+     - +19.3, +7.30
+     - 0, 0
+     - +9.3, +3.56
+     - 0, 0
+     - 0, 0
+     - 4,082, 2,342
+     - :doc:`016-clean-signoff-hold-stages`
+   * - 22
+     - core
+     - grids on copies of run 15's routed and tree databases: drop analysis, and global route with the hold stage
+     - −24.5 to −82.9 (global route, new session)
+     - 
+     - 
+     - 0
+     - not routed
+     - not recorded
+     - :doc:`015-core-grid`
+   * - 23
+     - core
+     - M8 every 5 um and setup repair at global route (``92e298f``), from run 15's tree to the final database; timing and drop sign-off
+     - +11.37
+     - 0
+     - +3.81
+     - 0
+     - 0 (router)
+     - not recorded
+     - :doc:`015-core-grid`

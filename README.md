@@ -31,55 +31,56 @@ its own ECO sign-off with a `[frozen]` table against the base slice shows no
 change (run 13).
 
 The core is routed to GDS with its hand-off views in both revisions and is
-**not signed off**. In release 1.0 (run 10's layout) its setup, hold, port
-skew, power, LVS, DRC, routing and every other timing and layout check pass
-(run 12, the base's whole sign-off
-in one run with the release bars: 26 checks pass; run 13 for the ECO). Open in
-both revisions are the static IR drop (a fault of the analysis, with the
-project's own check standing in and also failing on its bound), 60 clock pins
-over the 60 ps clock-pin slew at TT and two data pins 8 ps over the slew limit
-(`signoff/pending` now holds the figures of runs 15 and 19, below).
+**not signed off**. Its latest whole judgement is run 21, `make signoff` from a
+clean checkout at `75ac5cd` ([record](runs/016-clean-signoff-hold-stages.rst)):
+the core's sign-off with the release bars passes 27 groups, among them setup
+(+7.30 ps at SS), hold (+3.56 ps at FF), data slew, port skew (33.6 ps), DRC,
+LVS, equivalence, gate simulation and mutants, and fails only on its three
+items in `signoff/pending`: the static IR drop (a fault of the analysis, with a
+`tool:` reason), the clock-pin slew (101 of 3,001 pins over 60 ps at TT,
+worst 84.95 ps) and its missing record. Flat timing passes at SS and FF in
+both modes. The project's drop check (`ir-feed`), which stands in for the
+analysis, fails on that grid (1.454% VDD, 2.075% VSS against 1.4%).
 
-The first `make signoff` from a clean checkout (run 15, commit `239f877`,
-whose design files are release 1.0's) rebuilt the slice byte for byte and
-passed it again with the release bars. It did not rebuild run 10's core: run
-10's placement and tree had been built against the slice's timing views of an
-earlier hour and were kept when the views changed, so no commit rebuilds
-them. The core that the flow of `239f877` gives (run 15) meets setup by
-19.0 ps and clears the data slew, but misses hold at FF by 4.5 ps on 9
-endpoints, and its clock-pin slew is 84.0 ps at TT
-([runs 15 and 16](runs/013-clean-signoff.rst)).
+Run 21 also built the ECO revision from that base (737 nets routed again with
+no violation; flat timing +7.30 ps setup, +4.00 ps hold with the ECO's
+budgets) and signed off the ECO slice; the ECO core's sign-off and the change
+budget of that run are in its record as they end.
 
-Runs 17 to 20 ([record](runs/014-hold-repair.rst)) found where the hold
-margin goes: the flow's global-route repair reports its 10 ps margin met,
-while the same database read in a new session has 70 endpoints under it and
-6 under zero, mostly slice inputs; and extraction takes 13 ps more from scan
-links between region trees. The flow now repairs hold again at global route
-in a session of its own (`flow/dep_core/grt_hold.tcl`, commit `b4337d5`),
-and the routed hold stage, which clears fill only around its buffers and
-takes the tree's spacing rule off before routing (`4ed1c9e`), follows the
-closure swaps in every chain. From run 15's global route, the committed
-stages gave a core that the sign-off command's timing group and flat timing
-both pass on setup (+7.30 ps) and hold (+3.56 ps at FF) in both modes (run
-19, `--only timing`); the routed stage alone, on run 15's core, repaired its
-14 endpoints and routed clean in 22.5 minutes (run 20, hold +3.5 ps). Neither
-stage has yet run in a `make signoff` from a clean checkout.
+After run 21, runs 22 and 23 ([record](runs/015-core-grid.rst)) found the
+drop check's cause in the slices' pin ends, 5.9 to 9.2 um beyond the last
+stack with M8 straps every 10 um for each net. The core's grid now has M8
+straps 1.5 um wide every 5 um for each net (`92e298f`). Routed through the
+committed chain from run 15's tree (run 23), the drop check passes with
+0.783% on VDD and 1.090% on VSS, and the sign-off's timing group gives setup
++11.37 ps and hold +3.81 ps; the clock-pin slew is 78.08 ps (81 pins). A new
+grid moved the setup figure at global route by 20 to 60 ps, so the global-route
+session of its own now repairs setup as well as hold (`92e298f`); in run 23
+that repair took a buffer out of the scan enable's tree and left 39 scan
+inputs over the 320 ps slew limit, so it now keeps buffers and mends slew
+after it (`f9a3f57`), which was judged at global route only. The flow of
+`f9a3f57` has not yet run in a `make signoff` from a clean checkout; its DRC
+on the new grid is also still to come.
 
-![Routed core, run 19](doc/images/dep_core_route_run19.png)
+![Routed core, run 21 (the committed flow of 75ac5cd)](doc/images/dep_core_route_run19.png)
+
+The picture is run 21's routed core, which is run 19's database to the byte.
+Run 23's core, on the new grid, is in
+[doc/images/dep_core_route_run23.png](doc/images/dep_core_route_run23.png).
 
 ## Release 1.0
 
 Release 1.0 holds both revisions at both levels with their hand-off views
 (routed database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC,
 from `make` and `make eco-core eco-slice eco-views`), built and judged in
-runs 12 and 13. It is not signed off: the core's four open items above stand
-in both revisions. The release bars (`signoff run ... --release`) were run on
+runs 12 and 13. It is not signed off: in both revisions its core leaves the
+static drop, the clock-pin slew, two data-slew pins and its record open. The release bars (`signoff run ... --release`) were run on
 the base revision's two levels (run 12: the slice passes, the core fails on
 exactly its open items); on the ECO levels the sign-off ran without them.
 Release 1.0 is commit `29bed57`. Its figures come from runs 9 to 13 on the
 RTL of `da7e6f1`, the base flow of `ccc0bae` (the core) and `676719d` (the
 slice), and the ECO scripts of `dea1d1b`. Its slice is what the commits
-rebuild; its core (run 10) is not (run 15, above), so the core's figures in
+rebuild; its core (run 10) is not (run 15), so the core's figures in
 the table below belong to release 1.0's databases, and the next release
 takes the core that `make` rebuilds.
 
@@ -89,15 +90,15 @@ Figures name their run in [runs/index.rst](runs/index.rst). Sign-off figures
 of the slice come from `signoff run signoff/dep_slice.toml --record` of run 9
 (commit `676719d` for the flow, `da7e6f1` for the RTL), and again from run 15
 (`239f877`, the same layout); the core's from run 10 (`ccc0bae`) and the
-ECO's from run 13 (`dea1d1b`). Where run 15's core (`239f877`) or run 19's
-(the hold stages of `b4337d5` from run 15's global route, judged by the
-sign-off command's timing group only) differs, the table gives its figure
-too.
+ECO's from run 13 (`dea1d1b`). Where run 15's core (`239f877`), run 21's
+(`75ac5cd`, from a clean checkout, the whole sign-off; its database is run
+19's to the byte) or run 23's (the grid of `92e298f`, the timing group and the
+drop only) differs, the table gives its figure too.
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.9009 ns (900 ps in the SDC) | slice +19.3 ps; core +9.5 ps (flat timing +9.48 ps); run 15's core +18.95 ps; run 19's +7.30 ps (flat +7.26 ps) | 9, 10, 15, 19 | met |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | slice +9.3 ps at FF; core +2.5 ps at FF (flat +2.91 ps); run 15's core −4.45 ps at FF, 9 endpoints; run 19's core (the hold stages of `b4337d5`) +3.56 ps at FF by sign-off timing and flat timing | 9, 10, 15, 19 | release 1.0 met; run 15 open; run 19 met (timing group only) |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.9009 ns (900 ps in the SDC) | slice +19.3 ps; core +9.5 ps (flat timing +9.48 ps); run 15's core +18.95 ps; run 21's +7.30 ps (flat +7.26 ps); run 23's +11.37 ps | 9, 10, 15, 21, 23 | met |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | slice +9.3 ps at FF; core +2.5 ps at FF (flat +2.91 ps); run 15's core −4.45 ps at FF, 9 endpoints; run 21's core (the hold stages of `b4337d5`) +3.56 ps at FF by sign-off and flat timing; run 23's +3.81 ps | 9, 10, 15, 21, 23 | met (run 15 missed it) |
 | Throughput | a basis pair every 4 cycles with three multipliers (`bench_pair_interval_cycles` at most 4.0) | 4 cycles, with every stream at a sample every second cycle | 9 (bench) | met |
 | Latency | at most 28 cycles, fixed | 28 on every word of every run (spread 0) | 9 (bench) | met |
 | Slice utilization | 53% within 1 point | 53.07% on the routed slice | 9 | met |
@@ -105,11 +106,11 @@ too.
 | Channels between slices | at most 10 um | 5 um | 10 | met (layout check) |
 | DRC (deck) | no class of error beyond a stock block's | slice and core pass | 9, 10 | met |
 | SLVT share | at most 25% of cells | slice 1.91% (618 of 32,389); core 1.38% (210 of 15,197) | 9, 10 | met |
-| Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 3.57% VDD, 3.96% VSS by the analysis, which attaches each slice's current at the middle of its pins; own ir-feed check 1.06% / 1.24% with even current, 1.52% / 1.99% with the gain-SRAM pins at 2.5 times the mean | 9, 10 | slice met; core open |
-| Clock-pin slew | 60 ps at TT | slice 22.7 ps; core 77.8 ps, 60 of 3,001 pins over; run 15's core 84.0 ps, 92 over; run 19's 84.95 ps, 101 over | 9, 10, 15, 19 | slice met; core open |
-| Data slew | 320 ps at SS | slice met; core 2 pins at 328.1 ps; run 15's core met | 9, 10, 15 | slice met; release 1.0 core open; run 15 met |
-| Port skew | 5% of the period (45 ps) | slice 39.2 ps; core 21.6 ps | 9, 10 | met |
-| Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 176.6 mW | 9, 10 | |
+| Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 3.57% VDD, 3.96% VSS by the analysis, which attaches each slice's current at the middle of its pins (runs 10, 15, 21), 2.67% / 1.89% on the grid of `92e298f` (run 23); own ir-feed check with the gain-SRAM pins at 2.5 times the mean 1.454% / 2.075% (run 21), 0.783% / 1.090% on the new grid (run 23) | 9, 10, 21, 23 | slice met; core open (analysis `tool:`; own check met on run 23 only) |
+| Clock-pin slew | 60 ps at TT | slice 22.7 ps; core 77.8 ps, 60 of 3,001 pins over; run 15's core 84.0 ps, 92 over; run 21's 84.95 ps, 101 over; run 23's 78.08 ps, 81 over | 9, 10, 15, 21, 23 | slice met; core open |
+| Data slew | 320 ps at SS | slice met; core 2 pins at 328.1 ps; runs 15 and 21 met; run 23: 39 scan inputs at up to 356.4 ps (mended in `f9a3f57`, judged at global route only) | 9, 10, 15, 21, 23 | slice met; release 1.0 core open; run 21 met |
+| Port skew | 5% of the period (45 ps) | slice 39.2 ps; core 21.6 ps; run 21's 33.6 ps | 9, 10, 21 | met |
+| Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 176.6 mW; run 21's 176.5 mW | 9, 10, 21 | |
 | Cells | slice 50,000, core 18,000 (twice the plan) | slice 27,204 synthesized (32,389 placed); core 11,537 synthesized | 9, 10 | met |
 | SRAM orientation | R0, R180, MX, MY only | every SRAM at both levels | 9, 10 | met |
 | ECO: basis pins | southern 45% of the east edge (below 108.97 um), same order | 52.08 to 106.97 um, same order (`[frozen]` pin_order kept) | 13 | met |
@@ -145,17 +146,20 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - Core static IR drop. The analysis attaches each slice's current at one node
   in the middle of each of its M5 pin shapes, so the current runs along 0.12 um
   pins that the real slice feeds along their whole length: 3.57% on VDD and
-  3.96% on VSS at the slices' mid-height (plan, Power grid, with the hand
+  3.96% on VSS at the slices' mid-height on the grid of runs 10 to 21, 2.67%
+  and 1.89% on the grid of `92e298f` (run 23) (plan, Power grid, with the hand
   estimate). This is a fault of the command's analysis, listed with a `tool:`
-  reason. The own check `make ir-feed` stands in: it takes the stacks on every
-  slice pin from the layout and the resistances and power from the analysis's
-  own files, and adds the analysis's worst drop over the core's own cells. It
-  gives 1.06% and 1.24% with the slices' current spread evenly, and fails with
-  1.52% and 1.99% on its bound with the gain-SRAM pins at 2.5 times the mean.
-  The worst VSS pin is a short slice pin whose top stack pdngen does not place.
-- Core clock-pin slew: 60 of 3,001 pins over 60 ps at TT (worst 77.8 ps), and
-  `make clock-slew` finds 38 tree pins over the SDC's 78 ps at SS (worst
-  108.4 ps). Three attempts have missed it (runs 7, 10 and 11). The cause is
+  reason, and it stood again with signoff 1.6d in run 21. The own check
+  `make ir-feed` stands in: it takes the stacks on every slice pin from the
+  layout and the resistances and power from the analysis's own files, and
+  adds the analysis's worst drop over the core's own cells. With the gain-SRAM
+  pins at 2.5 times the mean it fails on run 21 (1.454% and 2.075%) and passes
+  on run 23 (0.783% and 1.090%); its row stays until a `make signoff` from a
+  clean checkout builds the new grid.
+- Core clock-pin slew: 101 of 3,001 pins over 60 ps at TT (worst 84.95 ps) in
+  run 21, 81 (78.08 ps) in run 23, and `make clock-slew` finds 58 tree pins
+  over the SDC's 78 ps at SS (worst 107.8 ps, run 21). Three attempts have
+  missed it (runs 7, 10 and 11). The cause is
   in the wires: leaf nets lie on M2 and M3, since the global router keeps
   them on the signal range whatever the clock range (run 14 showed this; run
   11's record first blamed the missing clock range), and the tree builder's
@@ -168,34 +172,19 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   up to 22 ps apart at FF, eight scan paths missed hold by up to 10.3 ps, and
   the hold buffers' routing did not converge, so run 10 stays the base
   ([run 11](runs/009-core-clock-wires.rst)).
-- Core hold at FF: run 15 (flow of `239f877`) missed it by 4.45 ps on 9
-  endpoints. Run 16's routed buffers stopped in routing (DRT-1231, and its
-  buffers at slice 1 were not joined); a 25 ps margin in the flow left 12
-  misses at slice inputs (run 18); the hold repair at global route in a
-  session of its own met it (run 19: +3.56 ps at FF by sign-off timing and
-  flat timing), and so did the rewritten routed stage on run 15 (run 20:
-  +3.5 ps). Both stages are in the flow; the pending row is gone, and the
-  whole sign-off of a core built from a clean checkout with them is still to
-  run.
-- Core data slew: 2 pins at 328.1 ps against 320 ps at SS in release 1.0's
-  core (run 10); run 15's core meets it, so its pending row is gone.
 - The core has no row in `runs/signoff.csv` until it is signed off, in
   either revision.
 - The same items stay open in the ECO revision, whose grid, clock tree
-  and slices are the base's (run 13), in `signoff/pending` under
-  `dep_core_eco`. The ECO stage on run 19's base (with the tree's spacing
-  rule taken off before its route, `3478a56`) routed its 737 nets clean,
-  and the sign-off command's timing group passes it on setup (+7.34 ps) and
-  hold (+4.00 ps) with the ECO's budgets and on data slew, whose pending row
-  is gone; its clock-pin slew is the base's (84.95 ps, 101 pins). Its
-  `[frozen]`, equivalence, layout and budget checks have not run on that
-  base ([record](runs/014-hold-repair.rst)).
-- `make signoff` now runs both revisions with the release bars. Its first
-  run from a clean checkout (run 15, `239f877`, 322 minutes) rebuilt the
-  slice exactly and passed it, built the core and judged it (failing on the
-  items above), and its ECO steps were not run: the ECO stage was stopped at
-  its routing, because the base is to change with the hold repair. A full
-  run of both revisions from a clean checkout is still to come.
+  and slices are the base's, in `signoff/pending` under `dep_core_eco`.
+- The flow of `f9a3f57` (the new grid and the setup repair at global route)
+  has not run in a `make signoff` from a clean checkout: run 23 used the
+  stage of `92e298f`, whose slew fault `f9a3f57` mends at global route, and
+  its DRC, LVS and the rest of the sign-off did not run on run 23.
+
+Closed since release 1.0: the core's hold at FF (run 15 missed it by 4.45 ps;
+the hold stages of runs 19 and 20, in the flow since `b4337d5`, meet it in
+run 21's whole sign-off and flat timing) and the core's data slew (run 10's
+two pins at 328.1 ps; met in runs 15 and 21).
 
 The ECO revision (run 13, [record](runs/011-io-eco.rst)) is made by
 `eco/dep_core/io_eco.tcl` on the routed base core, with the base's RTL,
@@ -222,9 +211,9 @@ These scripts cover the rest, and each is seen to fail on a bad input:
 |---|---|---|---|
 | Four-state reset simulation (Icarus), and the internal resets change only on their clock edges | `make xsim` | `make xsim-bad`, `make xsim-bad-reset` | pass on the RTL (CI) |
 | Scan shift through every chain | `make scan-shift LEVEL=...`, `make eco-scan-shift` | `make scan-shift-bad` (CI) | slice: 4 chains of 682 flops (run 9); core: 20 chains of 86 to 964 flops, the 18 spare flops off the chains (run 10, and the ECO of run 13) |
-| Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass on run 10: func SS setup +9.48 ps, hold +24.79 ps, FF hold +2.91 ps; on the ECO of run 13: +9.21 ps, +26.23 ps, +3.54 ps; shift met; FAILS on run 15: FF hold −4.45 ps in func (7 endpoints) and shift (2); passes on run 19: +7.26 ps, +24.20 ps, +3.56 ps, shift FF hold +6.20 ps |
-| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS on run 10 (38 pins over 78 ps at SS, worst 108.4 ps); slice not applicable (its SDC sets no limit, see Known weaknesses) |
-| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | FAILS on run 10: VDD 1.52%, VSS 1.99% on its bound (1.06% and 1.24% with even current); run 15: 1.45% and 2.07% (1.00% and 1.32%) |
+| Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass on run 10: func SS setup +9.48 ps, hold +24.79 ps, FF hold +2.91 ps; on the ECO of run 13: +9.21 ps, +26.23 ps, +3.54 ps; shift met; FAILS on run 15: FF hold −4.45 ps in func (7 endpoints) and shift (2); passes on runs 19 and 21: +7.26 ps, +24.20 ps, +3.56 ps, shift FF hold +6.20 ps; on run 21's ECO: +7.30 ps, +24.20 ps, +4.00 ps |
+| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS on run 10 (38 pins over 78 ps at SS, worst 108.4 ps) and run 21 (58 pins, 107.8 ps); slice not applicable (its SDC sets no limit, see Known weaknesses) |
+| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | FAILS on run 10: VDD 1.52%, VSS 1.99% on its bound (1.06% and 1.24% with even current); runs 15 and 21: 1.45% and 2.07% (1.00% and 1.32%); passes on run 23 (the grid of `92e298f`): 0.783% and 1.090% (0.631% and 0.834%); it also fails a drop run that gave the slices no power (run 23) |
 | Utilization, outline, channels, pins, SRAM orientation | `make layout-check LEVEL=...` | `make layout-check-bad` | slice and core pass (runs 9, 10) |
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
 | SLVT share | `make vt-share ODB=...` | `make vt-share-bad` (CI) | slice 1.91% (run 9), core 1.38% (run 10) |
@@ -233,10 +222,11 @@ These scripts cover the rest, and each is seen to fail on a bad input:
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
 with the release bars and every check above on both, with a summary. Run 15
-ran it from a clean checkout: the base revision's steps all ran (the slice
-passes; the core fails on hold, clock slew, IR and its record, and its own
-checks as listed in [runs 15 and 16](runs/013-clean-signoff.rst)); the ECO's
-steps were not run.
+ran it from a clean checkout at `239f877` (the ECO's steps were not run), and
+run 21 at `75ac5cd`, both revisions
+([record](runs/016-clean-signoff-hold-stages.rst)): the slice passes in both
+revisions, and the core fails on its open items (IR, clock slew, record) and
+the own checks `ir-feed` and `clock-slew`.
 
 ## Known weaknesses
 
