@@ -121,10 +121,11 @@ workload = "+test=workload +reg_ns=20"
 # order stay. Pins and placement move with the basis streams. The basis
 # registers moved up to 55 um south with their pins and now hang on the
 # east strip's leaves nearest them, so those leaves gained or lost sinks,
-# and the leaves and balance buffers that clocked only basis registers now
-# clock none.
+# and the leaves that clocked only basis registers now clock none. (On run
+# 10's base some of them were balance buffers, listed here until run 21's
+# base, on which no balance buffer changes.)
 [frozen]
 start = "build/dep_core/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline", "pin_order"]
-except = ["u_output.basis_*", "clkbuf_leaf_*_clock_region_east_out", "balance_clock_buffer_*"]
+except = ["u_output.basis_*", "clkbuf_leaf_*_clock_region_east_out"]
 reason = "the moved basis registers join the existing leaf buffers nearest their new places (statement of work, Late change)"
