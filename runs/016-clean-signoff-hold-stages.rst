@@ -88,6 +88,26 @@ with the ECO's budgets: func SS setup +7.30 ps, FF hold +4.00 ps, shift FF
 hold +4.00 ps. The ECO slice passes its sign-off with the release bars and
 its ``[frozen]`` table.
 
+The ECO core's sign-off (``signoff/dep_core_eco.toml`` with the release
+bars) had judged 24 groups when this record was written: slack (39 of 39
+items), electrical, equivalence, LVS, routing, bench, coverage, power, grid,
+placement, crossings, sdc and the rest pass; clocks and ir fail on their
+pending items (the base's figures); and ``[frozen]`` failed one item:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed
+         fail listed: 1 frozen.except names that match no change: balance_clock_buffer_*
+
+The balance buffers of the tree changed in run 13, on run 10's base; on this
+base no ECO change touches one, and the command fails an exception that
+matches nothing. The name is taken out of ``frozen.except`` (``46835e2``),
+and ``signoff run signoff/dep_core_eco.toml --only frozen`` on run 21's ECO
+then passes 6 of 6 items (181 clock-tree changes allowed). Gate simulation,
+the RTL comparison, mutants, DRC, levels and goals of the ECO core, the
+change budget and the ECO's drop check had not ended when the run was
+stopped at the end of the working session, so their rows are missing.
+
 The stage hangs each moved register on the nearest existing leaf of the east
 strip: 20, 26, 26, 26, 26, 26 and 4 registers on leaves 20 to 14, and 22 on
 ``net7480``, the output of ``max_length7481`` (a BUFx12f that the flow's

@@ -44,8 +44,12 @@ analysis, fails on that grid (1.454% VDD, 2.075% VSS against 1.4%).
 
 Run 21 also built the ECO revision from that base (737 nets routed again with
 no violation; flat timing +7.30 ps setup, +4.00 ps hold with the ECO's
-budgets) and signed off the ECO slice; the ECO core's sign-off and the change
-budget of that run are in its record as they end.
+budgets) and signed off the ECO slice. The ECO core's sign-off had judged 24
+groups when the run was stopped: 21 pass (slack, equivalence, LVS, routing
+among them), clocks and ir fail on their pending items, and `[frozen]` failed
+on an exception name that no change on this base matches (taken out in
+`46835e2`; `--only frozen` then passes). Its gate simulation, RTL comparison,
+mutants and DRC, the change budget and the ECO's drop check did not end.
 
 After run 21, runs 22 and 23 ([record](runs/015-core-grid.rst)) found the
 drop check's cause in the slices' pin ends, 5.9 to 9.2 um beyond the last
