@@ -260,9 +260,11 @@ What follows
 
 - The grid of ``92e298f`` stays: the drop check passes on run 23 with 0.783%
   and 1.090% against 1.4%, global route had no overflow, and detailed
-  routing ended clean. The sign-off's DRC on run 23 was started and had not
-  ended when this record was written; LVS and the rest of the sign-off did
-  not run on it.
+  routing ended clean. The sign-off's DRC on run 23 was started and did not
+  end: in the 87 of its 250 windows that finished, the deck's markers fall
+  in no class that run 21's passing DRC lacks (M5.S.5, for one, 296 markers
+  there against 170 in all of run 21's windows). The command's verdict on
+  run 23's DRC, its LVS and the rest of its sign-off did not run.
 - The setup repair at global route stays, with the buffers kept and slew
   mended after it (``f9a3f57``). A route of V6's database with that stage
   and 8 threads was started and stopped in detailed routing, to leave the
