@@ -237,7 +237,17 @@ set touched [concat $touched_clocks $touched_enables]
 foreach inst $moved {
   lappend touched {*}[inst_nets $inst]
 }
+# The signal nets whose wires run through the strip, between the moved
+# cells' old and new places, are routed again with them. Kept, their wires
+# met the rerouted nets on the new grid (run 24's base): 233 shorts and
+# spacing markers in the strip, each between a kept wire and a rerouted net
+# whose guide runs in the same gcell column (net7368 and net287 on M3), that
+# stayed from the fourth iteration to the 64th
+set through [signal_nets_through $block [expr {$left - round(5.0 * $scale)}] $bottom [$core xMax] [expr {$top + round(5.0 * $scale)}]]
+set kept [llength [lsort -unique $touched]]
+lappend touched {*}$through
 set touched [lsort -unique $touched]
+puts "eco: [llength $through] signal nets routed through the strip, [expr {[llength $touched] - $kept}] of them untouched by the edits"
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -247,15 +257,39 @@ foreach name $touched {
 puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental
 
+# Destroy the wires of the named nets and route them again
+proc route_again {block names} {
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
+
 # A detailed route on a routed block can stop on a pin without an access
 # point (DRT-1231) on a net that the ECO did not touch, as in run 24 on a
 # scan enable pin: that net's wires are destroyed too and the route runs
-# again, up to three times. The error names the pin only in the log.
+# again, up to three times. The error names the pin only in the log. Where
+# markers remain, the nets they name are routed again, up to twice.
 set drc_report [file join [file dirname $::env(OUTPUT_DATABASE)] reports 5_3_eco_drc.rpt]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -verbose 1 -droute_end_iter 64 -output_drc $drc_report} message]} break
+set access_retries 0
+set marker_retries 0
+while {1} {
+  if {![catch {detailed_route -verbose 1 -droute_end_iter 64 -output_drc $drc_report} message]} {
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations routing violations after detailed routing"
+    if {$violations == 0 || $marker_retries >= 2} break
+    incr marker_retries
+    set names [marker_nets $drc_report]
+    puts "eco: [llength $names] nets in the markers routed again (round $marker_retries)"
+    route_again $block $names
+    continue
+  }
   set pin ""
-  if {$message eq "DRT-1231" && $attempt < 4} {
+  if {$message eq "DRT-1231" && $access_retries < 3} {
     flush stdout
     set handle [open $::env(ECO_LOG)]
     foreach {-> name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
@@ -266,6 +300,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {$pin eq ""} {
     error "eco: detailed route failed: $message"
   }
+  incr access_retries
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
   set inst NULL
   foreach candidate [list $inst_name [string map {\\ {}} $inst_name] [string map {[ \\[ ] \\]} $inst_name]] {
@@ -276,15 +311,9 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: no instance $inst_name for the pin without an access point"
   }
   set net [[$inst findITerm $term_name] getNet]
-  puts "eco: $pin has no access point; net [$net getName] routed again (attempt $attempt)"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
+  puts "eco: $pin has no access point; net [$net getName] routed again (attempt $access_retries)"
+  route_again $block [list [$net getName]]
 }
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations after detailed routing"
 
 # Repair antennas, each round followed by a detailed route
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
