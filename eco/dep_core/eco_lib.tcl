@@ -237,57 +237,3 @@ proc scan_buffers {flop distance} {
   }
   return $found
 }
-
-# Return 1 where a routed wire has a segment or via inside the box (dbu)
-proc wire_crosses {wire left bottom right top} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last ""
-  while {1} {
-    set op [$decoder next]
-    # dbWireDecoder op codes: PATH 0, JUNCTION 1, SHORT 2, POINT 4,
-    # POINT_EXT 5, END_DECODE 12
-    if {$op == 12} break
-    if {$op in {0 1 2}} {
-      set last ""
-    } elseif {$op in {4 5}} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$last eq ""} {
-        set last $point
-      }
-      lassign $last x0 y0
-      lassign $point x1 y1
-      if {max($x0, $x1) >= $left && min($x0, $x1) <= $right && max($y0, $y1) >= $bottom && min($y0, $y1) <= $top} {
-        return 1
-      }
-      set last $point
-    }
-  }
-  return 0
-}
-
-# Return the names of the routed signal nets whose wires pass through a box
-# (dbu); clock nets keep their wires
-proc signal_nets_through {block left bottom right top} {
-  set names {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [wire_crosses $wire $left $bottom $right $top]} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
-
-# Return the net names that the detailed router's report gives as sources
-# of its markers
-proc marker_nets {report} {
-  set handle [open $report]
-  set names {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-    dict set names $name 1
-  }
-  close $handle
-  return [dict keys $names]
-}

@@ -237,17 +237,7 @@ set touched [concat $touched_clocks $touched_enables]
 foreach inst $moved {
   lappend touched {*}[inst_nets $inst]
 }
-# The signal nets whose wires run through the strip, between the moved
-# cells' old and new places, are routed again with them. Kept, their wires
-# met the rerouted nets on the new grid (run 24's base): 233 shorts and
-# spacing markers in the strip, each between a kept wire and a rerouted net
-# whose guide runs in the same gcell column (net7368 and net287 on M3), that
-# stayed from the fourth iteration to the 64th
-set through [signal_nets_through $block [expr {$left - round(5.0 * $scale)}] $bottom [$core xMax] [expr {$top + round(5.0 * $scale)}]]
-set kept [llength [lsort -unique $touched]]
-lappend touched {*}$through
 set touched [lsort -unique $touched]
-puts "eco: [llength $through] signal nets routed through the strip, [expr {[llength $touched] - $kept}] of them untouched by the edits"
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -256,6 +246,25 @@ foreach name $touched {
 }
 puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental
+
+# Route every signal net again along its guides. Detailed routing of the
+# touched nets among the base's other wires did not converge on the new grid
+# (run 24's base): 233 shorts and spacing markers in the east strip stayed
+# from the router's fourth iteration to its 64th, and as many as 81 (from 6,023
+# at the first iteration) when the strip's other signal nets were routed
+# again too, with new guides or with their own. With the wires of every
+# signal net destroyed after the incremental global route, the touched nets
+# following their new guides and the others the base's, the route ended at
+# 0 in five iterations (run 26). Clock nets keep their wires: the tree is
+# frozen, and only the leaves that gained or lost registers are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets of the other signals routed again along the base's guides"
 
 # Destroy the wires of the named nets and route them again
 proc route_again {block names} {
@@ -272,21 +281,14 @@ proc route_again {block names} {
 # A detailed route on a routed block can stop on a pin without an access
 # point (DRT-1231) on a net that the ECO did not touch, as in run 24 on a
 # scan enable pin: that net's wires are destroyed too and the route runs
-# again, up to three times. The error names the pin only in the log. Where
-# markers remain, the nets they name are routed again, up to twice.
+# again, up to three times. The error names the pin only in the log.
 set drc_report [file join [file dirname $::env(OUTPUT_DATABASE)] reports 5_3_eco_drc.rpt]
 set access_retries 0
-set marker_retries 0
 while {1} {
   if {![catch {detailed_route -verbose 1 -droute_end_iter 64 -output_drc $drc_report} message]} {
     set violations [detailed_route_num_drvs]
     puts "eco: $violations routing violations after detailed routing"
-    if {$violations == 0 || $marker_retries >= 2} break
-    incr marker_retries
-    set names [marker_nets $drc_report]
-    puts "eco: [llength $names] nets in the markers routed again (round $marker_retries)"
-    route_again $block $names
-    continue
+    break
   }
   set pin ""
   if {$message eq "DRT-1231" && $access_retries < 3} {
@@ -326,6 +328,7 @@ if {[check_antennas]} {
   error "eco: antenna violations remain"
 }
 if {$violations > 0} {
+  write_db [file rootname $::env(OUTPUT_DATABASE)]_failed.odb
   error "eco: $violations routing violations remain, listed in $drc_report"
 }
 
