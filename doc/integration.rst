@@ -294,5 +294,9 @@ Cells changed                  none                      538 of the top's 15,197
 Clock tree                     built in run 10           frozen, and a new or moved register
                                                          joins an existing leaf
 Latency                        28 cycles                 28 cycles, no stage added
+Signal wiring                  the base's route          every signal net routed again on the
+                                                         base's placement and global routes,
+                                                         clock wires kept (since ``f43bc56``,
+                                                         run 26)
 Slice                          run 9                     the base slice
 =============================  ========================  ======================================

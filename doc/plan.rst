@@ -1333,11 +1333,24 @@ a basis stream move up to 55 um south with their pins. Each one is hung on the
 existing east-strip leaf buffer nearest its new place, which keeps it within
 18 um of its leaf, and its scan enable is driven from one of the spare buffers
 placed in the east strip for this purpose, so that no new cell is needed. The
-moved cells are legalized with every other cell locked, and only their nets
-are routed again. The detailed router on a routed core can stop on a pin
-without an access point (DRT-1231) on a net that the ECO did not touch (a
-scan enable pin in run 24); that net's wires are then destroyed as well and
-the route runs again, up to three times, as in the routed hold stage.
+moved cells are legalized with every other cell locked, and their nets are
+routed again globally in an incremental session, which gives them new
+guides. The detailed route then takes every signal net again: the wires of
+the other signal nets are destroyed after that session, so that they follow
+the base's own guides, and the clock nets keep their wires (the tree is
+frozen; only the leaves that gained or lost registers are routed again).
+Detailed routing of the touched nets alone among the base's wires converged
+on the older grid (run 21: 737 nets, no violation) but not on the new one:
+on run 24's base it stopped changing at 233 markers in the east strip, and at
+81 when the strip's other signal nets were routed again too, with new
+guides or with their own, and when the nets of the markers were routed again
+(run records, Run 26). With every signal net routed again, the route ended
+at 0 in five iterations and the stage took 44 minutes on 8 threads. The
+placement, the cells and the clock tree remain the base's; the metal of the
+signal nets is new. The detailed router can also stop on a pin without an
+access point (DRT-1231) on a net that the ECO did not touch (a scan enable
+pin in run 24); that net's wires are then destroyed as well and the route
+runs again, up to three times, as in the routed hold stage.
 
 The specification allows the ECO to add, resize or move at most 5% of the
 top's standard cells (760 of 15,197) and 2% of each slice's. The slice is not

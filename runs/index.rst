@@ -272,3 +272,13 @@ sign-off deck's judged markers.
      - 26,557 after the router's first iteration (stopped)
      - not recorded
      - :doc:`018-clock-wire-rule`
+   * - 26
+     - core (ECO)
+     - the I/O ECO on run 24's base: the strip's nets and the markers' nets routed again (81 markers stay), then every signal net on its guides (0); ECO revision to GDS, views, release sign-off and own checks at ``f43bc56``
+     - +14.80
+     - 0
+     - +1.31
+     - 0
+     - 0, 0
+     - not recorded
+     - :doc:`019-eco-route`

@@ -31,8 +31,8 @@ its own ECO sign-off with a `[frozen]` table against the base slice shows no
 change (run 13).
 
 The core is routed to GDS with its hand-off views in both revisions on its
-older grid (release 1.0, run 21) and in the base revision on its new grid
-(run 24), and is **not signed off**. Its latest whole judgement is run 24, `make signoff` from a
+older grid (release 1.0, run 21) and on its new grid (the base in run 24,
+the ECO revision on run 24's base in run 26), and is **not signed off**. Its latest whole judgement is run 24, `make signoff` from a
 clean checkout at `e9bbf65` ([record](runs/017-clean-signoff-new-grid.rst)),
 the first on the core's new grid (M8 straps 1.5 um wide every 5 um for each
 net, `92e298f`) with the global-route setup repair of `f9a3f57`. The core's
@@ -48,15 +48,28 @@ check (`ir-feed`), which stands in for the analysis, passes (0.783% VDD,
 (setup +8.21 ps, hold +3.97 ps at FF). The slice passes in both revisions
 again, with the databases and views of runs 15 and 21 to the byte.
 
-In run 24 the ECO's detailed route stopped before its first iteration on a
-pin without an access point (DRT-1231) on a scan enable net that the ECO does
-not touch, so the ECO revision was not built in that run. The ECO now
-destroys that net's wires and routes again (`7f1a7f2`), as the routed hold
-stage does; run on run 24's base, its route then ended at 233 violations, so
-the ECO revision on the new grid is open (same record). Run 21
-(`75ac5cd`, [record](runs/016-clean-signoff-hold-stages.rst)) is the last
-`make signoff` that built both revisions: its ECO routed 737 nets with no
-violation and passed flat timing with the ECO's budgets.
+In run 24 the ECO's detailed route stopped on a pin without an access point
+(DRT-1231) on a scan enable net that the ECO does not touch; with the retry
+of `7f1a7f2` it then stopped changing at 233 markers in the east strip. Run
+26 ([record](runs/019-eco-route.rst)) found the route on run 24's own
+databases: routing the strip's other signal nets again too, and the nets of
+the markers, left 81 markers each time, and with every signal net routed
+again along its guides after the incremental global route (the touched
+nets on new guides, the others on the base's; clock wires kept) the route
+ended at 0 in five iterations, the stage in 44 minutes (`f43bc56`, which
+gives that stage's database to the byte). On it the ECO revision built to
+GDS with its views, and its core's sign-off with the release bars passes 28
+groups, among them frozen (no change to ports, clock tree, logic, outline or
+pin order), setup (+14.80 ps at SS), hold (+1.31 ps at FF), port skew
+(43.4 ps against 45 ps), DRC, LVS, equivalence and RTL comparison, and fails
+only on the base's pending items: the drop analysis (2.666% and 1.886%,
+`tool:`), the clock-pin slew (86 pins, 78.02 ps at TT) and the record. The
+change budget passes (core 535 of 15,605 cells, 3.43%; slice 0%), and so do
+the ECO's flat timing (setup +14.80 ps, FF hold +2.26 ps), scan shift, port
+check, drop check (0.783% and 0.950%), gate simulation and SLVT share. This
+was `make signoff` at `f43bc56` in a clone holding run 24's build, which kept
+run 24's rows for the base and slice steps; no `make signoff` from a clean
+checkout has yet built both revisions on the new grid.
 
 Run 25 ([record](runs/018-clock-wire-rule.rst)) estimated a wider rule on
 the clock nets for the clock-pin slew: with the clock wires' resistance
@@ -69,7 +82,8 @@ flow.
 
 ![Routed core, run 24 (make signoff at e9bbf65)](doc/images/dep_core_route_run24.png)
 
-The picture is run 24's routed core. Run 21's core (the older grid) is in
+The picture is run 24's routed core; the ECO revision of run 26 is in
+[doc/images/dep_core_eco_route_run26.png](doc/images/dep_core_eco_route_run26.png). Run 21's core (the older grid) is in
 [doc/images/dep_core_route_run19.png](doc/images/dep_core_route_run19.png)
 (run 21's database is run 19's to the byte).
 
@@ -99,7 +113,8 @@ ECO's from run 13 (`dea1d1b`). Where run 15's core (`239f877`), run 21's
 (`75ac5cd`, from a clean checkout, the whole sign-off; its database is run
 19's to the byte), run 23's (the grid of `92e298f`, the timing group and the
 drop only) or run 24's (`e9bbf65`, from a clean checkout, the base revision's
-whole sign-off on the new grid) differs, the table gives its figure too.
+whole sign-off on the new grid) differs, the table gives its figure too, and
+the ECO rows give run 26's (`f43bc56`, the ECO revision on run 24's base).
 
 | Target | Limit | Result | Run | State |
 |---|---|---|---|---|
@@ -119,10 +134,10 @@ whole sign-off on the new grid) differs, the table gives its figure too.
 | Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 176.6 mW; runs 21's and 24's 176.5 mW | 9, 10, 21, 24 | |
 | Cells | slice 50,000, core 18,000 (twice the plan) | slice 27,204 synthesized (32,389 placed); core 11,537 synthesized | 9, 10 | met |
 | SRAM orientation | R0, R180, MX, MY only | every SRAM at both levels | 9, 10 | met |
-| ECO: basis pins | southern 45% of the east edge (below 108.97 um), same order | 52.08 to 106.97 um, same order (`[frozen]` pin_order kept) | 13 | met |
-| ECO: port budgets | 405 ps in, 450 ps out | setup +9.1 ps at SS with them (flat timing +9.21 ps), hold +3.2 ps at FF (flat +3.54 ps) | 13 | met |
-| ECO: cells added, resized or moved | 5% of the top's standard cells, 2% of each slice's | core 538 of 15,197 (3.54%: 0 added, 1 resized, 537 moved); slice 0 of 32,389 (`[frozen]` keeps everything) | 13 | met |
-| ECO: clock tree frozen, latency unchanged | no tree change, new or moved flops on existing leaves | `[frozen]` clock_tree passes, the 176 moved registers on existing east-strip leaves; latency 28 | 13 | met |
+| ECO: basis pins | southern 45% of the east edge (below 108.97 um), same order | 52.08 to 106.97 um, same order (`[frozen]` pin_order kept); run 26: 51.58 to 106.97 um | 13, 26 | met |
+| ECO: port budgets | 405 ps in, 450 ps out | setup +9.1 ps at SS with them (flat timing +9.21 ps), hold +3.2 ps at FF (flat +3.54 ps); run 26 (new grid): +14.80 ps (flat +14.80 ps), +1.31 ps (flat +2.26 ps) | 13, 26 | met |
+| ECO: cells added, resized or moved | 5% of the top's standard cells, 2% of each slice's | core 538 of 15,197 (3.54%: 0 added, 1 resized, 537 moved); run 26: 535 of 15,605 (3.43%: 1 added, 0 resized, 534 moved); slice 0 of 32,389 (`[frozen]` keeps everything) | 13, 26 | met |
+| ECO: clock tree frozen, latency unchanged | no tree change, new or moved flops on existing leaves | `[frozen]` clock_tree passes, the 176 moved registers on existing east-strip leaves; latency 28; run 26 the same (port skew 43.4 ps against 45 ps) | 13, 26 | met |
 
 ## What is closed and what is open
 
@@ -185,14 +200,14 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   either revision.
 - The same items stay open in the ECO revision, whose grid, clock tree
   and slices are the base's, in `signoff/pending` under `dep_core_eco`.
-- The ECO revision on the new grid is not built. Run 24's ECO stopped on
-  DRT-1231; with the retry of `7f1a7f2`, run on run 24's base, the route
-  ends at 233 violations that stay from the router's fourth iteration to its
-  64th (run 21's ECO on the older grid routed clean): 193 shorts and 40
-  spacing markers, mostly on M3 and M2, all in the east strip (x 479 to
-  491 um), where the ECO moves the basis registers; the cause is not yet
-  found. Until it routes, `make signoff` fails its ECO steps; release 1.0's
-  ECO revision (run 13) is on the older grid.
+- The ECO revision on the new grid (run 26) has not yet been built by a
+  `make signoff` from a clean checkout: its base rows were run 24's. Its
+  ECO stage no longer routes only the touched nets: it routes every signal
+  net again along its guides, keeping placement, cells and clock wires (plan,
+  I/O ECO), since the incremental route of the touched nets did not converge
+  on this grid. Its port skew passes with 1.6 ps to spare (43.4 ps, at a
+  register on the long-wire buffer's leaf `net7480`). Release 1.0's ECO
+  revision (run 13) is on the older grid.
 
 Closed since release 1.0: the core's hold at FF (run 15 missed it by 4.45 ps;
 the hold stages of runs 19 and 20, in the flow since `b4337d5`, meet it in
@@ -205,7 +220,8 @@ The ECO revision (run 13, [record](runs/011-io-eco.rst)) is made by
 netlist and clock tree. It moves the basis pins and their 176 output
 registers south, hangs each register on the existing leaf nearest it, drives
 their scan enable from spare buffers, and routes 743 nets again with no
-violation. Its sign-off (`signoff/dep_core_eco.toml`, ECO budgets in
+violation. Since `f43bc56` the stage routes every signal net again along its
+guides, as the incremental route did not converge on the new grid (run 26). Its sign-off (`signoff/dep_core_eco.toml`, ECO budgets in
 `signoff/dep_core.eco.limits.toml` ahead of the locked limits, `[frozen]`
 against the base) passes frozen, equivalence with the netlist and the RTL,
 slack, LVS, routing, gate simulation and the rest, and fails only where the
@@ -225,14 +241,14 @@ These scripts cover the rest, and each is seen to fail on a bad input:
 |---|---|---|---|
 | Four-state reset simulation (Icarus), and the internal resets change only on their clock edges | `make xsim` | `make xsim-bad`, `make xsim-bad-reset` | pass on the RTL (CI) |
 | Scan shift through every chain | `make scan-shift LEVEL=...`, `make eco-scan-shift` | `make scan-shift-bad` (CI) | slice: 4 chains of 682 flops (run 9); core: 20 chains of 86 to 964 flops, the 18 spare flops off the chains (run 10, and the ECO of run 13) |
-| Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass on run 10: func SS setup +9.48 ps, hold +24.79 ps, FF hold +2.91 ps; on the ECO of run 13: +9.21 ps, +26.23 ps, +3.54 ps; shift met; FAILS on run 15: FF hold −4.45 ps in func (7 endpoints) and shift (2); passes on runs 19 and 21: +7.26 ps, +24.20 ps, +3.56 ps, shift FF hold +6.20 ps; on run 21's ECO: +7.30 ps, +24.20 ps, +4.00 ps; on run 24: +8.21 ps, +24.59 ps, +3.97 ps, shift FF hold +4.22 ps |
-| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS on run 10 (38 pins over 78 ps at SS, worst 108.4 ps) run 21 (58 pins, 107.8 ps) and run 24 (48 pins, 116.1 ps); slice not applicable (its SDC sets no limit, see Known weaknesses) |
-| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | FAILS on run 10: VDD 1.52%, VSS 1.99% on its bound (1.06% and 1.24% with even current); runs 15 and 21: 1.45% and 2.07% (1.00% and 1.32%); passes on run 23 (the grid of `92e298f`): 0.783% and 1.090% (0.631% and 0.834%), and on run 24's clean build: 0.783% and 0.949% (0.631% and 0.775%); it also fails a drop run that gave the slices no power (run 23) |
+| Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass on run 10: func SS setup +9.48 ps, hold +24.79 ps, FF hold +2.91 ps; on the ECO of run 13: +9.21 ps, +26.23 ps, +3.54 ps; shift met; FAILS on run 15: FF hold −4.45 ps in func (7 endpoints) and shift (2); passes on runs 19 and 21: +7.26 ps, +24.20 ps, +3.56 ps, shift FF hold +6.20 ps; on run 21's ECO: +7.30 ps, +24.20 ps, +4.00 ps; on run 24: +8.21 ps, +24.59 ps, +3.97 ps, shift FF hold +4.22 ps; on run 26's ECO: +14.80 ps, +24.46 ps, +2.26 ps, shift FF hold +4.58 ps |
+| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS on run 10 (38 pins over 78 ps at SS, worst 108.4 ps) run 21 (58 pins, 107.8 ps) and run 24 (48 pins, 116.1 ps), and on run 26's ECO (45 pins, 116.3 ps); slice not applicable (its SDC sets no limit, see Known weaknesses) |
+| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | FAILS on run 10: VDD 1.52%, VSS 1.99% on its bound (1.06% and 1.24% with even current); runs 15 and 21: 1.45% and 2.07% (1.00% and 1.32%); passes on run 23 (the grid of `92e298f`): 0.783% and 1.090% (0.631% and 0.834%), and on run 24's clean build: 0.783% and 0.949% (0.631% and 0.775%), and on run 26's ECO: 0.783% and 0.950%; it also fails a drop run that gave the slices no power (run 23) |
 | Utilization, outline, channels, pins, SRAM orientation | `make layout-check LEVEL=...` | `make layout-check-bad` | slice and core pass (runs 9, 10) |
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
 | SLVT share | `make vt-share ODB=...` | `make vt-share-bad` (CI) | slice 1.91% (run 9), core 1.38% (run 10) |
-| Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | passes on run 10 (farthest of 276 at 3.4 um) and on the ECO of run 13 (3.6 um) |
-| ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | passes on run 13: core 3.54%, slice 0% |
+| Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | passes on run 10 (farthest of 276 at 3.4 um), on the ECO of run 13 (3.6 um) and on run 26's ECO (every register within 10 um) |
+| ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | passes on run 13: core 3.54%, slice 0%; on run 26: core 3.43%, slice 0% |
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
 with the release bars and every check above on both, with a summary. Run 15
@@ -243,7 +259,12 @@ ran it from a clean checkout at `239f877` (the ECO's steps were not run), run
 passes in both revisions, the core fails on its open items (IR, clock slew,
 record) and the own check `clock-slew`, and in run 24 the ECO's route stopped
 on DRT-1231, so its steps did not run (with the retry of `7f1a7f2` the route
-then ends at 233 violations, which are open).
+then ends at 233 violations). Run 26 ran `make signoff` at `f43bc56` in a
+clone holding run 24's build, with run 24's rows for the base and slice
+steps: the ECO steps then built and judged the ECO revision, and the
+invocation failed on 4 of 26 steps (both cores' sign-offs and both
+`clock-slew` checks, all on pending items)
+([record](runs/019-eco-route.rst)).
 
 ## Known weaknesses
 
