@@ -19,8 +19,9 @@ A diagnostic session read the stage's database just before its detailed
 route (the edits made, the touched nets' wires destroyed, the incremental
 global route ended) and the router's report of the 233 markers. Each short
 is between a net that the ECO routes again and a net that keeps its base
-wire, in the same gcell column, and the markers repeat at about 4 um, the
-size of the router's worker regions (7 gcells of 0.57 um):
+wire, in the same gcell column, and the markers repeat at about 4 um
+(7 gcells of 0.57 um), as if at the edges of the router's work regions;
+that reading was not checked against the router's own settings:
 
 .. code-block:: text
 
