@@ -124,13 +124,43 @@ of pin access with DRT-1231 on a scan enable pin of a net that it had not
 touched (``u_ref_log.streams[2].upcoming_low[7]$_DFF_P_/SE``), before any
 iteration.
 
+The slow nets alone, after run 26's route (27 December, 22:40 to 23:09)
+-----------------------------------------------------------------------
+
+After run 26 showed that the routed core converges when every signal net is
+routed again along its guides, a third trial took the rule on the slow nets
+alone on run 24's routed base, in one session on 6 threads beside a ``make
+signoff``: extraction and the clock pins at TT, the clock nets with a load
+over 55 ps, the rule on them (their wires destroyed in an incremental global
+route, the tree's root rule taken off as the ECO does), fill and decap
+removed, every signal net's wires destroyed, one detailed route:
+
+.. code-block:: text
+
+   trial: before: 81 register clock pins over 60 ps at TT, worst 78.25 ps at streams[2].u_sequencer.wire_valid$_SDFF_PN0_/CLK; TT setup 147.6 ps, hold 12.0 ps
+   trial: 31 clock nets with a load over 55 ps at TT
+   trial: 15854 signal nets routed again along their guides
+   Completing 100% with 51537 violations.   (the first iteration, 26 minutes)
+   Error: net7481 2 pin not visited #guides = 17
+   ... (24 clock nets, among them clk and the tree's root and delay nets)
+   Error: checkConnectivity break, net clk
+
+The measurement before the change gives sign-off's own figure (81 pins,
+78.25 ps), so the script reads the clock pins as sign-off does. The route
+did not come through: its first iteration ended at 51,537 violations (E1 of
+run 26, the same route without the rule: 6,344), and the router's
+connectivity check then stopped on 24 clock nets that kept their wires,
+among them nets outside the rule. Which of the session's steps broke those
+nets (the root rule taken off, or fill removed under kept wires) was not
+found. The trial script is not in the repository.
+
 What follows
 ------------
 
 The clock-pin slew stays open in ``signoff/pending`` (runs 7, 10 and 11 are
 its three attempts; runs 14 and 25 are trials). The estimate says that
 wider wires on the clock nets fix it; what is left is a rule that the router
-completes: double width on M3 to M7 with M2 at the default, or the rule on
+completes (the slow nets alone after the route did not, as above): double width on M3 to M7 with M2 at the default, or the rule on
 the slow nets alone, chosen at global route, then a detailed route with the
 whole machine and an extracted sign-off of the clocks and slack groups.
 

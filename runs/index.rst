@@ -264,7 +264,7 @@ sign-off deck's judged markers.
      - :doc:`017-clean-signoff-new-grid`
    * - 25
      - core
-     - clock nets at double width and spacing: estimate on run 23's extraction, global route on run 24's tree, detailed route stopped in its second iteration
+     - clock nets at double width and spacing: estimate on run 23's extraction, global route on run 24's tree, detailed route stopped in its second iteration; the 31 slow nets alone on run 24's routed base with every signal net routed again: 51,537 violations after the first iteration, then the router's connectivity check stopped
      - +8.25 (global route)
      - 0
      - +10.56 (global route)

@@ -77,8 +77,11 @@ halved on run 23's extraction, no register clock pin is over 60 ps (worst
 51.9 ps). With every clock net at double width and spacing, the global-route
 session needed 32 cells instead of 310 and ended at +8.25 ps setup and
 +10.56 ps hold, but the router's first iteration ended at 26,557 violations
-(7,371 without the rule) and the route was stopped. The rule is not in the
-flow.
+(7,371 without the rule) and the route was stopped. The rule on the 31 slow
+nets alone, on run 24's routed base with every signal net routed again as
+run 26's ECO does, ended its first iteration at 51,537 violations, and the
+router's connectivity check then stopped on 24 clock nets (same record). The
+rule is not in the flow.
 
 ![Routed core, run 24 (make signoff at e9bbf65)](doc/images/dep_core_route_run24.png)
 
