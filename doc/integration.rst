@@ -5,12 +5,14 @@ Nagano-DEP integration
 core area is inset by 1.08 um on every side. Four copies of the hardened
 slice ``dep_slice`` stand in a row along the south edge. A 50 um strip along
 the north edge holds the top's logic and its two bad-map SRAMs, and a 15 um
-strip runs down the east edge. Release 1.0 (commit ``9196e3e``) holds the
+strip runs down the east edge. Release 1.1 (commit ``cd4ef5e``) holds the
 block routed to GDS with its hand-off views in both revisions, built and
-judged from a clean checkout in run 27 (run records, Run 27). It is not
-signed off, because its static drop and its clock-pin slew are still open
-(Nagano-DEP, What is closed and what is open). Every figure on this page is
-run 27's unless it names another run.
+judged from a clean checkout in run 29 (run records, Run 29). It is not
+signed off, because its static drop is still open (a fault of the drop
+analysis; Nagano-DEP, What is closed and what is open). Every figure on this
+page is run 29's unless it names another run. Release 1.0 (``9196e3e``, run
+27) has the same pins, budgets and base abstract; its tree stage is older,
+and its ECO basis pins lie at y = 51.552 to 106.968 um.
 
 This page gives you what you need to place and time the block on the chip.
 The ports and protocols themselves are in :doc:`interface`.
@@ -34,11 +36,10 @@ Partitions and floorplan). Signals are routed on M1 to M7, and power is
 carried on M8 and M9. The abstract obstructs every layer from M1 to M9 over
 the whole outline, so no chip wire can cross the block.
 
-.. image:: images/dep_core_route_run24.png
+.. image:: images/dep_core_route_run29.png
    :width: 90%
 
-The picture is the routed core of run 24, which run 27 rebuilt (the same
-picture to the byte): the four slices at the south, the
+The picture is the routed core of run 29: the four slices at the south, the
 bad-map SRAMs upright at the top of the north strip above the channels
 between slices 0 and 1 and between slices 2 and 3, and the east strip.
 
@@ -46,7 +47,8 @@ Pins
 ----
 
 Coordinates are in um from the block's lower-left corner and give the outer
-edges of the first and last pin shape in the abstract of run 27. Each bus is
+edges of the first and last pin shape in the abstract of run 29 (the
+base's abstract is run 27's, less its comment lines). Each bus is
 placed lowest bit first, south to north on the west and east edges and west
 to east on the north edge. The M4 pins are 0.24 x 0.024 um and the M5 pins
 0.024 x 0.24 um.
@@ -82,11 +84,11 @@ In the ECO revision the 176 basis pins move, in the same order and on M4, to
 the southern 45% of the east edge (below y = 108.97 um). Every other pin stays
 where it is.
 
-In the ECO revision of run 27 the basis pins take y = 51.552 to 106.968 um
-in the same order, stream 0 lowest (stream 0 from 51.552, stream 1 from
-65.472, stream 2 from 79.440, stream 3 from 93.360 um), at pitches of 0.288
-and 0.336 um on the M4 tracks, in place of the base's 0.48 um (0.528 um
-between streams).
+In the ECO revision of run 29 the basis pins take y = 58.560 to 106.968 um
+in the same order, stream 0 lowest (stream 0 from 58.560 to 70.488, stream 1
+from 70.752 to 82.632, stream 2 from 82.896 to 94.824, stream 3 from 95.088
+to 106.968 um), 44 pins a stream on the M4 tracks, closer than the base's
+0.48 um.
 
 Clocks
 ------
@@ -102,7 +104,7 @@ Scan shift runs both clocks at 100 MHz. The register port crosses to ``clk``
 inside the block, so treat the two clocks as asynchronous.
 
 The views give the following clock insertion delays at the registers of run
-27. The insertion covers all 3,001 register clock pins of both clocks (2,912
+29. The insertion covers all 3,001 register clock pins of both clocks (2,912
 on ``clk``), so the low end of each spread is the ``reg_clk`` tree. The mean
 arrival is that of ``clk`` alone, midway between early and late, and it is the
 figure the port budgets count from.
@@ -110,16 +112,16 @@ figure the port budgets count from.
 =========  ===================  ==============  ============================  ============================
 Corner     Mean insertion (ps)  Spread (ps)     Mean arrival of ``clk`` (ps)  ECO: mean arrival, spread
 =========  ===================  ==============  ============================  ============================
-slow (SS)  443.9                125.2 to 509.9  422.4                         424.5 ps, 125.2 to 550.9 ps
-typ (TT)   339.3                98.2 to 400.3   323.2                         324.4 ps, 98.2 to 430.5 ps
-fast (FF)  282.3                83.2 to 339.9   269.2                         269.9 ps, 83.2 to 364.5 ps
+slow (SS)  434.3                131.9 to 485.2  413.1                         416.6 ps, 132.1 to 489.1 ps
+typ (TT)   331.4                103.9 to 371.4  315.6                         318.0 ps, 104.1 to 374.2 ps
+fast (FF)  274.9                88.4 to 309.5   262.1                         263.8 ps, 88.5 to 311.5 ps
 =========  ===================  ==============  ============================  ============================
 
 Balance the chip's registers that launch the samples and capture the basis
 words against the ``clk`` pin's arrival plus this mean. Any difference comes
 off the port budgets below. The core's own port registers stand within 10 um
 of their pins (3.4 um in run 10's check of the base), and their port skew is
-17.7 ps against 45 ps in the base and 43.4 ps in the ECO revision, whose
+20.1 ps against 45 ps in the base and 24.1 ps in the ECO revision, whose
 moved registers hang on the frozen tree's east-strip leaves.
 
 Each clock pin drives one root buffer (``BUFx12f``) just inside the edge. The
@@ -129,10 +131,12 @@ SS and 60 ps at TT and FF (``set_max_transition -clock_path``, plan,
 Clock-path transition). Your clock edge at the pin must be at least as sharp
 as that driver gives. The views were written without a driving cell, so they
 start from an ideal edge at the clock pin, and your driver's slew is not in
-their insertion. Inside the block the clock-pin slew is still open in release
-1.0, with 81 of 3,001 clock pins over 60 ps at TT and the worst at 78.25 ps
-(86 and 78.02 ps in the ECO revision); the tree stage of the flow after the
-release gives 33.4 ps on a core built from the same placement (run 28).
+their insertion. Inside the block every register clock pin is within
+33.4 ps at TT in the base and 51.2 ps in the ECO revision (60 ps allowed;
+release 1.0: 81 and 86 pins over). Some pins inside the tree, none of them a
+register clock pin, are still over the SDC's clock-path transition limit
+(up to 103.8 ps at SS at a repeater of the slice trunk; Nagano-DEP, What is
+closed and what is open).
 
 Port budgets
 ------------
@@ -218,17 +222,18 @@ grid drops before the pins comes on top.
 
 The specification allows a static drop of 2% per rail in total, of which
 1.4% is the core's grid and 0.6% lies inside a slice, with each SRAM counted
-at 3 mW. At the workload the block draws 176.5 mW at TT. The slices meet
+at 3 mW. At the workload the block draws 176.4 mW at TT. The slices meet
 their 0.6% (0.40%, run 9).
 
 The core's drop sign-off is open. The sign-off analysis attaches each slice's
 whole current at the middle of its M5 pin shapes, where the slice does not
 draw it, and gives 3.57% on VDD and 3.96% on VSS with the straps 10 um apart
-(runs 10 and 21) and 2.67% and 1.89% with the straps 5 um apart (runs 23 and
-24). The project's own feed check stands in for it. On its conservative bound
+(runs 10 and 21) and 2.67% and 1.89% with the straps 5 um apart (runs 23,
+24, 27 and 29). The project's own feed check stands in for it. On its conservative bound
 it gave 1.517% on VDD and 1.994% on VSS on run 10's older grid, over the
-1.4% share, and gives 0.783% and 0.949% (0.950% in the ECO revision) on the
-grid with the straps 5 um apart. The reasons are given in
+1.4% share, and gives 0.760% and 0.748% (0.759% and 0.749% in the ECO
+revision) on the grid with the straps 5 um apart (run 27: 0.783% and
+0.949%). The reasons are given in
 Nagano-DEP, What is closed and what is open. Until the sign-off analysis
 passes, the core's share rests on the project's own check alone.
 
@@ -289,16 +294,16 @@ The ECO revision is made by a scripted stage on the routed base core, and
 every figure of it comes from its own run.
 
 =============================  ========================  ======================================
-Item                           Base (run 27)             ECO (run 27)
+Item                           Base (run 29)             ECO (run 29)
 =============================  ========================  ======================================
 Basis pins                     middle of the east edge,  southern 45% of the east edge, same
-                               y 76.080 to 166.104 um    order, on M4, y 51.552 to 106.968 um
+                               y 76.080 to 166.104 um    order, on M4, y 58.560 to 106.968 um
 Other pins                     as in Pins                unchanged
 Budgets in ``func``            samples 315 ps in,        samples 405 ps in,
                                basis 360 ps out          basis 450 ps out
 Other budgets, drivers, loads  as in Port budgets        unchanged
-Cells changed                  none                      535 of the top's 15,605 standard cells
-                                                         (3.43%) and none of a slice's,
+Cells changed                  none                      538 of the top's 15,140 standard cells
+                                                         (3.55%) and none of a slice's,
                                                          against 5% and 2%
 Clock tree                     built by the flow         frozen, and a new or moved register
                                                          joins an existing leaf

@@ -640,14 +640,16 @@ driver sees one short wire. It drives the heads of all branches.
      - the tree builder's tree for that region alone
    * - Gate clusters
      - one buffer for all gates, then one for each cluster
-     - 7 clusters of clock gates with 20, 40 or 64 registers each
+     - 12 clusters of clock gates with 20, 40 or 64 registers each (7 up to
+       run 28)
      - the clock gates (``ICGx3``), then the tree builder's tree for each gate
    * - Slices
      - the slice trunk
      - the four slice clock pins
-     - a repeater, a pair buffer and a driver for each slice
+     - repeaters every 30 um to a pair buffer, then a repeater and a driver
+       for each slice
    * - SRAMs
-     - a ``BUFx4f`` beside each SRAM's clock pin
+     - a ``BUFx12f`` beside each SRAM's clock pin
      - the two bad-map SRAMs
      - hung on a tree net about 80 ps ahead of the registers' mean
 
@@ -656,7 +658,9 @@ north region above slice 0, the east edge's to the east strip. Each edge's
 registers therefore share one local tree and one delay line.
 
 The clock gates are grouped by register count (within a factor of 1.5), no
-wider than 60 um and no more than 12 gates to a cluster. A gated register sees
+wider than 30 um and no more than 6 gates to a cluster (``GATE_CLUSTER_SPAN``,
+``GATE_CLUSTER_SIZE``). Up to run 28 a cluster took 12 gates over 60 um, and
+the farthest gates of two clusters saw 61 to 66 ps at TT after routing. A gated register sees
 the edge one gate and one small tree later than the gate's clock pin, about
 105 ps for 20 registers and 140 ps for 64 at SS. The tree builder balances the
 gate's clock pin and not its registers, which is why run 7's gated registers
@@ -672,14 +676,27 @@ The slice clock pins lie on the slices' north edges at x = 47.1, 166.7, 286.1
 and 405.7 um. The trunk runs along the south edge of the north strip, 0.8 um
 above the pins:
 
-* a trunk buffer at the middle of the four pins (x = 226.4 um),
-* a repeater 59.8 um to each side (x = 166.6 and 286.1 um),
-* a pair buffer at the middle of each pair (x = 106.9 and 345.9 um),
-* a driver (``BUFx16f``) one row above each slice's clock pin.
+* a trunk buffer at the middle of the four pins,
+* repeaters along the row to a pair buffer at the middle of each pair,
+* from each pair buffer, repeaters to a driver (``BUFx16f``) one row above
+  each slice's clock pin.
 
-Every slice therefore sees the same four buffers and three wires of 59.8 um,
-and the slice pins arrive within 11 ps of each other at SS. The drivers leave
-the rows beside them free for each slice's reset and RUN registers.
+``build_slice_trunk`` divides each of these runs into legs of equal length,
+none longer than ``CLOCK_TRUNK_SEGMENT`` (40 um), so a buffer that feeds both
+ways feeds at most one leg each way. On the placement of runs 27 to 30 that
+gives four legs of 30 um to each pair and two to each slice: every slice sees
+the same seven buffers and six wires of 30 um.
+
+Up to run 28 the trunk had one repeater halfway to each pair, so every slice
+saw four buffers and three wires of 59.8 um, and the slice pins arrived
+within 11 ps of each other at SS. The router took those wires round the
+crowded tracks just above the slices: the trunk buffer's net, two legs of
+60 um, was routed over 197 um (M5 76.5 um, M6 120.2 um; 3.1 kOhm and 35 fF
+extracted), and a pair buffer's over 184 um, which gave the repeaters' and a
+driver's inputs 103.8 and 79.7 ps at SS (run records, Run 28). The guides of
+the global route already climbed 14 to 31 um into the strip for a horizontal
+track. Shorter legs keep each wire's resistance and load down wherever the
+router takes them.
 
 The slice's timing view was written without port drivers, so its clock pin
 was characterized for an ideal edge, and its clock arcs are scalar. The view
@@ -707,7 +724,9 @@ buffer's delay) of the target:
 #. the slice trunk, or every other branch, until the slice pins plus the
    insertion delay meet the top's mean,
 #. the SRAMs 80 ps ahead of the top's mean. They need 50 ps, and the
-   attachment lands up to 30 ps from its target.
+   attachment lands up to 30 ps from its target. Each SRAM's clock pin
+   loads 25 fF, which gave the ``BUFx4f`` of runs up to 28 83 ps of slew
+   at SS; a ``BUFx12f`` drives it (``SRAM_CLOCK_BUFFER``).
 
 The tree's long wires (over 80 um) are then repeated, and steps 1 to 3 are
 repeated for the delay that the repeaters add. Leaf buffers that the tree
@@ -849,6 +868,15 @@ records, Run 28):
      - 21 of 4,377, worst 90.9 ps
      - 44.1 ps
 
+The tree builder also places the first buffer of each tree
+(``clkbuf_0_*``) off the tree: on run 27's placement 53 of them stood more
+than 15 um off the way from their driver to their loads, up to 93 um, such
+as the first buffer under a reference gate at x = 238 um with the gate and
+its four loads at x = 276 to 284 um (74 to 77 ps at TT after routing, run
+30). ``pull_tree_roots`` moves each such buffer, with its dummy loads, to the
+middle of its loads, right after the leaf buffers move (run records, Run
+30).
+
 Routed from the same placement, the core gave the sign-off command 33.4 ps
 at the worst register clock pin at TT (run 27: 78.2 ps, 81 pins over 60 ps),
 port skew 20.1 ps, setup +5.56 ps and hold +2.79 ps, and the I/O ECO on it
@@ -856,6 +884,10 @@ port skew 20.1 ps, setup +5.56 ps and hold +2.79 ps, and the I/O ECO on it
 check still finds 6 pins over 78 ps at SS, none of them a register clock
 pin: the repeaters' inputs of the slice trunk, whose root net is routed over
 197 um, a repeater of the tree's long wires and an SRAM's clock buffer.
+With the trunk of short legs (Slice trunk), the SRAMs' ``BUFx12f``, gate
+clusters of 6 gates and the first buffers moved, run 30 leaves 1 pin over
+at SS, 5 at TT and 4 at FF, all repeaters of the long wires from the
+clock's root to the branch heads, with setup +5.87 ps and hold +4.69 ps.
 
 Routed clock wires
 ^^^^^^^^^^^^^^^^^^

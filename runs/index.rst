@@ -302,3 +302,23 @@ sign-off deck's judged markers.
      - 0, 0
      - not recorded
      - :doc:`021-leaf-buffers`
+   * - 29
+     - slice and core, both revisions
+     - ``make signoff`` from a clean checkout at ``cd4ef5e`` (release 1.1, the tree stage of ``38f4acb``): both revisions to GDS and views, release sign-off on four configurations, change budget and own checks; 4 of 26 steps fail, all on pending items; both cores fail only ir (``tool:``) and record
+     - +19.3, +14.23; ECO +7.31
+     - 0, 0
+     - +9.3, +3.40; ECO +3.56
+     - 0, 0
+     - 0, 0
+     - slice not recorded; core 2,323 (sign-off's cell area)
+     - :doc:`022-clean-signoff-leaf-buffers`
+   * - 30
+     - core
+     - tree stage trials on run 27's placement (4 threads): slice trunk in legs of at most 40 um, ``BUFx12f`` at the SRAM clock pins, gate clusters of 6 gates over 30 um (30b), and the tree builder's first buffers moved to their loads (30d, the flow); long-wire rules of 40 and 60 um (30a, 30c) stopped at global route; 30b and 30d to GDS and views, sign-off's slack and clocks groups, flat timing and the own clock-slew check
+     - +5.87 (30b +5.76)
+     - 0
+     - +4.69 (30b +3.99)
+     - 0
+     - 0, not run
+     - not recorded
+     - :doc:`023-slice-trunk`

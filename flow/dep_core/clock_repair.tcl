@@ -11,8 +11,10 @@ set tolerance [expr {$::env(CLOCK_TOLERANCE) * 1e-12}]
 # Root buffer at the register port's clock pin
 add_root_buffer reg_clk $::env(CLOCK_TRUNK_BUFFER)
 
-# Leaf buffers beside their registers
+# Leaf buffers beside their registers, and the first buffer of each tree
+# on the way from its driver to its loads
 pull_leaf_buffers $::env(CLOCK_LEAF_DISTANCE)
+pull_tree_roots $::env(CLOCK_LEAF_DISTANCE)
 
 # Split the tree builder's nets whose loads see a slow edge at SS, with leaf
 # wires judged on the layer that the router gives them (plan, Leaf buffers
@@ -31,14 +33,15 @@ line_up_clusters $::register_clusters $::gate_clusters $step_tolerance $::env(CL
 set insertion [expr {1.05 * [block_insertion $::env(SLICE_VIEWS)/dep_slice_slow.lib clk]}]
 puts [format "clock: slice insertion delay %.1f ps" [expr {1e12 * $insertion}]]
 set trunk [build_slice_trunk $::clock_root [lmap pair $::slice_clocks {lindex $pair 0}] \
-  $::env(CLOCK_TRUNK_BUFFER) $::env(SLICE_CLOCK_DRIVER)]
+  $::env(CLOCK_TRUNK_BUFFER) $::env(SLICE_CLOCK_DRIVER) $::env(CLOCK_TRUNK_SEGMENT)]
 set trunk [line_up_slices $::clock_root $trunk $insertion $step_tolerance $::env(CLOCK_TRUNK_BUFFER)]
 
 # Hang the SRAM clock pins on the register tree ahead of the flops. The SRAMs
 # need about 50 ps of hold on their inputs, and an early clock gives it
 # without chains of hold buffers. The target lead is larger than that,
-# because a pin lands up to 30 ps from its target.
-attach_macro_clocks $::sram_clocks clk [expr {$::env(SRAM_CLOCK_LEAD) * 1e-12}] BUFx4f_ASAP7_75t_L
+# because a pin lands up to 30 ps from its target. The SRAM's clock pin
+# loads 25 fF, which gave a BUFx4f 83 ps of slew at SS (run 28).
+attach_macro_clocks $::sram_clocks clk [expr {$::env(SRAM_CLOCK_LEAD) * 1e-12}] $::env(SRAM_CLOCK_BUFFER)
 
 # Repeat the long clock wires, then line everything up again for the delay
 # that the repeaters added

@@ -86,14 +86,24 @@ export CTS_CLUSTER_DIAMETER = 25
 export CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SLICE_CLOCK_DRIVER = BUFx16f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx3_ASAP7_75t_R
-export GATE_CLUSTER_SPAN = 60
-export GATE_CLUSTER_SIZE = 12
+# Clock gates per cluster buffer: twelve gates over 60 um gave 66 ps at TT
+# after routing (run 28)
+export GATE_CLUSTER_SPAN = 30
+export GATE_CLUSTER_SIZE = 6
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock_repair.tcl
 export SRAM_CLOCK_LEAD = 80
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TOLERANCE = 15
 export CLOCK_STEP_TOLERANCE = 8
+# Longest wire (um, on the placement) of the slice trunk: the router took
+# the trunk's wires up to 1.6 times as long round the crowded tracks above
+# the slices, and a root net of 2 x 60 um gave 103.8 ps at SS (run 28)
+export CLOCK_TRUNK_SEGMENT = 40
+# Longest clock wire that the tree stage repeats. 40 and 60 um put repeaters
+# into the tree builder's own level nets and spread the top's registers over
+# 102 and 52 ps, against 37 ps at 80 um (run 30)
 export CLOCK_WIRE_LENGTH = 80
 export CLOCK_LEAF_DISTANCE = 15
 # Slew (ps, at SS on the placement's estimate) over which the tree stage

@@ -387,6 +387,61 @@ proc pull_leaf_buffers {distance} {
   puts "clock: $moved leaf buffers moved to their registers, with $dummies dummy loads"
 }
 
+# Move the tree builder's first buffer of each tree (clkbuf_0_*) to the
+# middle of its loads, with its dummy loads, where the way from its driver
+# through it to its loads is more than distance (um) longer than the
+# straight way. The tree builder placed these buffers off their trees: on
+# run 27's placement 55 of them made such a detour, up to 93 um (the first
+# buffer under a reference gate at x = 238 um, the gate and the buffer's
+# four loads at x = 276 to 284 um, which gave those loads 70 ps at TT at
+# global route).
+proc pull_tree_roots {distance} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_0_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set net [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $net eq "NULL"} continue
+    set source ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} { set source [inst_center [$iterm getInst]] }
+    }
+    if {$source eq ""} continue
+    set x 0
+    set y 0
+    set count 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match clkload* [$sink getName]]} {
+        lappend dummies $sink
+        continue
+      }
+      lassign [inst_center $sink] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr count
+    }
+    if {!$count} continue
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign $source source_x source_y
+    lassign [inst_center $inst] here_x here_y
+    set detour [expr {abs($here_x - $source_x) + abs($here_y - $source_y) + abs($x - $here_x) + abs($y - $here_y) \
+      - abs($x - $source_x) - abs($y - $source_y)}]
+    if {$detour <= $distance * $scale} continue
+    $inst setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+    }
+    incr moved
+  }
+  puts "clock: $moved first buffers of the tree builder's trees moved to their loads"
+}
+
 # Put a buffer ahead of a cell's input and return the buffer
 set ::clock_delay_count 0
 proc delay_ahead {inst buffer_cell} {
@@ -471,10 +526,15 @@ proc line_up_clusters {register_clusters gate_clusters tolerance buffer_cell} {
 }
 
 # Slice trunk: from a buffer at the middle of the row of slice clock pins, a
-# repeater halfway to each pair, a buffer at each pair's middle, and a driver
-# just above each slice's clock pin. Every slice sees three wires of the same
-# length and four buffers. Returns the trunk's first buffer.
-proc build_slice_trunk {source_net slices buffer_cell driver_cell} {
+# chain of repeaters to a buffer at each pair's middle, and from there a
+# chain to a driver just above each slice's clock pin. No wire of the trunk
+# is longer than segment (um) on the placement, and a buffer that feeds two
+# directions feeds at most one segment each way: the router takes the
+# trunk's wires up to 1.6 times their length round the crowded tracks above
+# the slices (run 28: the root's 2 x 60 um went over 197 um and gave
+# 103.8 ps at SS). Every slice sees the same chain. Returns the trunk's
+# first buffer.
+proc build_slice_trunk {source_net slices buffer_cell driver_cell segment} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set scale [$block getDbUnitsPerMicron]
@@ -493,16 +553,35 @@ proc build_slice_trunk {source_net slices buffer_cell driver_cell} {
   set west [expr {([lindex $pins 0 2] + [lindex $pins 1 2]) / 2}]
   set east [expr {([lindex $pins 2 2] + [lindex $pins 3 2]) / 2}]
   set middle [expr {($west + $east) / 2}]
+  set step [expr {$segment * $scale}]
+
+  # Legs of equal length: root to each pair's middle, and on to each slice
+  set trunk_legs [expr {max(1, int(ceil(($east - $middle) / double($step))))}]
+  set pair_span [tcl::mathfunc::max {*}[lmap index {0 1 2 3} {
+    expr {abs([lindex $pins $index 2] - ($index < 2 ? $west : $east))}}]]
+  set slice_legs [expr {max(1, int(ceil($pair_span / double($step))))}]
+  puts [format "clock: slice trunk of %d legs to each pair and %d to each slice, %.1f and %.1f um each" \
+    $trunk_legs $slice_legs [expr {($east - $middle) / double($trunk_legs * $scale)}] \
+    [expr {$pair_span / double($slice_legs * $scale)}]]
 
   set root [clock_buffer slice_trunk_root $buffer_cell $middle $y $source_net]
   set root_net [[$root findITerm Y] getNet]
   foreach {side centre first} [list west $west 0 east $east 2] {
-    set repeater [clock_buffer slice_trunk_${side}_repeater $buffer_cell [expr {($middle + $centre) / 2}] $y $root_net]
-    set branch [clock_buffer slice_trunk_$side $buffer_cell $centre $y [[$repeater findITerm Y] getNet]]
+    set net $root_net
+    for {set leg 1} {$leg < $trunk_legs} {incr leg} {
+      set x [expr {$middle + ($centre - $middle) * $leg / $trunk_legs}]
+      set net [[[clock_buffer slice_trunk_${side}_repeater_$leg $buffer_cell $x $y $net] findITerm Y] getNet]
+    }
+    set branch [clock_buffer slice_trunk_$side $buffer_cell $centre $y $net]
     foreach pin [lrange $pins $first [expr {$first + 1}]] {
       lassign $pin inst_name iterm x pin_y
       regsub -all {[^A-Za-z0-9_]} $inst_name _ plain
-      set driver [clock_buffer ${plain}_clock_driver $driver_cell $x [expr {$pin_y + $row}] [[$branch findITerm Y] getNet]]
+      set net [[$branch findITerm Y] getNet]
+      for {set leg 1} {$leg < $slice_legs} {incr leg} {
+        set leg_x [expr {$centre + ($x - $centre) * $leg / $slice_legs}]
+        set net [[[clock_buffer ${plain}_clock_repeater_$leg $buffer_cell $leg_x $y $net] findITerm Y] getNet]
+      }
+      set driver [clock_buffer ${plain}_clock_driver $driver_cell $x [expr {$pin_y + $row}] $net]
       $iterm connect [[$driver findITerm Y] getNet]
       puts [format "clock: %s/clk driven from %.1f %.1f um" $inst_name [expr {$x / double($scale)}] [expr {($pin_y + $row) / double($scale)}]]
     }
