@@ -5,14 +5,15 @@ Nagano-DEP integration
 core area is inset by 1.08 um on every side. Four copies of the hardened
 slice ``dep_slice`` stand in a row along the south edge. A 50 um strip along
 the north edge holds the top's logic and its two bad-map SRAMs, and a 15 um
-strip runs down the east edge. Release 1.1 (commit ``cd4ef5e``) holds the
+strip runs down the east edge. Release 1.2 (commit ``0876ef6``) holds the
 block routed to GDS with its hand-off views in both revisions, built and
-judged from a clean checkout in run 29 (run records, Run 29). It is not
+judged from a clean checkout in run 31 (run records, Run 31). It is not
 signed off, because its static drop is still open (a fault of the drop
 analysis; Nagano-DEP, What is closed and what is open). Every figure on this
-page is run 29's unless it names another run. Release 1.0 (``9196e3e``, run
-27) has the same pins, budgets and base abstract; its tree stage is older,
-and its ECO basis pins lie at y = 51.552 to 106.968 um.
+page is run 31's unless it names another run. Releases 1.0 (``9196e3e``, run
+27) and 1.1 (``cd4ef5e``, run 29) have the same pins, budgets and base
+abstract and older tree stages; release 1.0's ECO basis pins lie at
+y = 51.552 to 106.968 um, release 1.1's where release 1.2's do.
 
 This page gives you what you need to place and time the block on the chip.
 The ports and protocols themselves are in :doc:`interface`.
@@ -39,7 +40,7 @@ the whole outline, so no chip wire can cross the block.
 .. image:: images/dep_core_route_run29.png
    :width: 90%
 
-The picture is the routed core of run 29: the four slices at the south, the
+The picture is the routed core of run 31: the four slices at the south, the
 bad-map SRAMs upright at the top of the north strip above the channels
 between slices 0 and 1 and between slices 2 and 3, and the east strip.
 
@@ -84,7 +85,7 @@ In the ECO revision the 176 basis pins move, in the same order and on M4, to
 the southern 45% of the east edge (below y = 108.97 um). Every other pin stays
 where it is.
 
-In the ECO revision of run 29 the basis pins take y = 58.560 to 106.968 um
+In the ECO revision of runs 29 and 31 the basis pins take y = 58.560 to 106.968 um
 in the same order, stream 0 lowest (stream 0 from 58.560 to 70.488, stream 1
 from 70.752 to 82.632, stream 2 from 82.896 to 94.824, stream 3 from 95.088
 to 106.968 um), 44 pins a stream on the M4 tracks, closer than the base's
@@ -104,7 +105,7 @@ Scan shift runs both clocks at 100 MHz. The register port crosses to ``clk``
 inside the block, so treat the two clocks as asynchronous.
 
 The views give the following clock insertion delays at the registers of run
-29. The insertion covers all 3,001 register clock pins of both clocks (2,912
+31. The insertion covers all 3,001 register clock pins of both clocks (2,912
 on ``clk``), so the low end of each spread is the ``reg_clk`` tree. The mean
 arrival is that of ``clk`` alone, midway between early and late, and it is the
 figure the port budgets count from.
@@ -112,16 +113,16 @@ figure the port budgets count from.
 =========  ===================  ==============  ============================  ============================
 Corner     Mean insertion (ps)  Spread (ps)     Mean arrival of ``clk`` (ps)  ECO: mean arrival, spread
 =========  ===================  ==============  ============================  ============================
-slow (SS)  434.3                131.9 to 485.2  413.1                         416.6 ps, 132.1 to 489.1 ps
-typ (TT)   331.4                103.9 to 371.4  315.6                         318.0 ps, 104.1 to 374.2 ps
-fast (FF)  274.9                88.4 to 309.5   262.1                         263.8 ps, 88.5 to 311.5 ps
+slow (SS)  459.3                132.9 to 491.7  437.6                         440.0 ps, 133.1 to 497.5 ps
+typ (TT)   350.1                105.2 to 383.1  333.9                         335.6 ps, 105.4 to 392.7 ps
+fast (FF)  290.1                89.7 to 326.4   277.0                         278.3 ps, 89.8 to 335.4 ps
 =========  ===================  ==============  ============================  ============================
 
 Balance the chip's registers that launch the samples and capture the basis
 words against the ``clk`` pin's arrival plus this mean. Any difference comes
 off the port budgets below. The core's own port registers stand within 10 um
 of their pins (3.4 um in run 10's check of the base), and their port skew is
-20.1 ps against 45 ps in the base and 24.1 ps in the ECO revision, whose
+27.8 ps against 45 ps in the base and 36.4 ps in the ECO revision, whose
 moved registers hang on the frozen tree's east-strip leaves.
 
 Each clock pin drives one root buffer (``BUFx12f``) just inside the edge. The
@@ -132,11 +133,11 @@ Clock-path transition). Your clock edge at the pin must be at least as sharp
 as that driver gives. The views were written without a driving cell, so they
 start from an ideal edge at the clock pin, and your driver's slew is not in
 their insertion. Inside the block every register clock pin is within
-33.4 ps at TT in the base and 51.2 ps in the ECO revision (60 ps allowed;
-release 1.0: 81 and 86 pins over). Some pins inside the tree, none of them a
-register clock pin, are still over the SDC's clock-path transition limit
-(up to 103.8 ps at SS at a repeater of the slice trunk; Nagano-DEP, What is
-closed and what is open).
+31.6 ps at TT in the base and 34.1 ps in the ECO revision (60 ps allowed;
+release 1.0: 81 and 86 pins over). Three repeaters inside the tree, none of
+them a register clock pin, are still over the SDC's clock-path transition
+limit (up to 80.3 ps at SS and 77.2 ps at TT in the base, 81.7 and 78.6 ps
+in the ECO revision; Nagano-DEP, What is closed and what is open).
 
 Port budgets
 ------------
@@ -222,16 +223,16 @@ grid drops before the pins comes on top.
 
 The specification allows a static drop of 2% per rail in total, of which
 1.4% is the core's grid and 0.6% lies inside a slice, with each SRAM counted
-at 3 mW. At the workload the block draws 176.4 mW at TT. The slices meet
+at 3 mW. At the workload the block draws 176.9 mW at TT. The slices meet
 their 0.6% (0.40%, run 9).
 
 The core's drop sign-off is open. The sign-off analysis attaches each slice's
 whole current at the middle of its M5 pin shapes, where the slice does not
 draw it, and gives 3.57% on VDD and 3.96% on VSS with the straps 10 um apart
 (runs 10 and 21) and 2.67% and 1.89% with the straps 5 um apart (runs 23,
-24, 27 and 29). The project's own feed check stands in for it. On its conservative bound
+24, 27, 29 and 31). The project's own feed check stands in for it. On its conservative bound
 it gave 1.517% on VDD and 1.994% on VSS on run 10's older grid, over the
-1.4% share, and gives 0.760% and 0.748% (0.759% and 0.749% in the ECO
+1.4% share, and gives 0.776% and 0.797% (0.775% and 0.795% in the ECO
 revision) on the grid with the straps 5 um apart (run 27: 0.783% and
 0.949%). The reasons are given in
 Nagano-DEP, What is closed and what is open. Until the sign-off analysis
@@ -278,7 +279,7 @@ What the models leave out (plan, Timing views):
 - Each clocked output has a second clock-to-output arc at its earliest
   arrival, marked with ``sdf_cond "earliest"``, for hold. Your timer takes the
   later arc for setup. The arcs carry no derate, so your timer applies its
-  own. At SS the earliest arrival is up to 39.3 ps before the latest.
+  own. At SS the earliest arrival is up to 39.6 ps before the latest.
 - The SDC used for the views sets no driving cell, so every input, the clock
   pins included, sees an ideal edge, and each clock pin's load is one lumped
   capacitance.
@@ -294,7 +295,7 @@ The ECO revision is made by a scripted stage on the routed base core, and
 every figure of it comes from its own run.
 
 =============================  ========================  ======================================
-Item                           Base (run 29)             ECO (run 29)
+Item                           Base (run 31)             ECO (run 31)
 =============================  ========================  ======================================
 Basis pins                     middle of the east edge,  southern 45% of the east edge, same
                                y 76.080 to 166.104 um    order, on M4, y 58.560 to 106.968 um
@@ -302,8 +303,8 @@ Other pins                     as in Pins                unchanged
 Budgets in ``func``            samples 315 ps in,        samples 405 ps in,
                                basis 360 ps out          basis 450 ps out
 Other budgets, drivers, loads  as in Port budgets        unchanged
-Cells changed                  none                      538 of the top's 15,140 standard cells
-                                                         (3.55%) and none of a slice's,
+Cells changed                  none                      543 of the top's 15,270 standard cells
+                                                         (3.56%) and none of a slice's,
                                                          against 5% and 2%
 Clock tree                     built by the flow         frozen, and a new or moved register
                                                          joins an existing leaf

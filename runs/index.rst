@@ -322,3 +322,13 @@ sign-off deck's judged markers.
      - 0, not run
      - not recorded
      - :doc:`023-slice-trunk`
+   * - 31
+     - slice and core, both revisions
+     - ``make signoff`` from a clean checkout at ``0876ef6`` (release 1.2, the tree stage of run 30d): both revisions to GDS and views, release sign-off on four configurations, change budget and own checks; 4 of 26 steps fail, all on pending items; both cores fail only ir (``tool:``) and record; own clock-path check 1, 5 and 4 pins over in both revisions
+     - +19.3, +5.87; ECO +13.04
+     - 0, 0
+     - +9.3, +4.69; ECO +4.33
+     - 0, 0
+     - 0, 0
+     - slice not recorded; core 2,342 (sign-off's cell area)
+     - :doc:`024-clean-signoff-slice-trunk`

@@ -12,19 +12,18 @@ A stream carries at most one sample every second cycle, and each slice
 delivers a basis pair every fourth cycle, 28 cycles after its high-energy
 sample.
 
-![Routed core, release 1.1 (run 29)](doc/images/dep_core_route_run29.png)
+![Routed core, release 1.2 (run 31)](doc/images/dep_core_route_run31.png)
 
-The picture is the routed core of release 1.1 (run 29 in
+The picture is the routed core of release 1.2 (run 31 in
 [runs/index.rst](runs/index.rst)): the four slices in a row along the south
 edge, the north strip with the top's logic and the two bad-map SRAMs, and
 the east strip with the basis port registers. The routed slice is in
 [doc/images/dep_slice_route.png](doc/images/dep_slice_route.png) (run 9),
 the ECO revision of release 1.0 in
 [doc/images/dep_core_eco_route_run26.png](doc/images/dep_core_eco_route_run26.png)
-(run 26, whose figures run 27 repeated), and the core with the tree stage
-of the latest commit in
-[doc/images/dep_core_route_run30.png](doc/images/dep_core_route_run30.png)
-(run 30).
+(run 26, whose figures run 27 repeated), and release 1.1's core in
+[doc/images/dep_core_route_run29.png](doc/images/dep_core_route_run29.png)
+(run 29).
 
 The design ships in two revisions. The base revision has the basis pins in
 the middle of the east edge. The ECO revision (the I/O ECO of the
@@ -34,12 +33,12 @@ specification's late change) moves them, in the same order, to the southern
 
 ## Status
 
-**Release 1.1 is commit `cd4ef5e`.** Run 29
-([record](runs/022-clean-signoff-leaf-buffers.rst)) is `make signoff` from a
+**Release 1.2 is commit `0876ef6`.** Run 31
+([record](runs/024-clean-signoff-slice-trunk.rst)) is `make signoff` from a
 clean checkout of that commit on 28 December 2026: it built both levels of
 both revisions to GDS with their hand-off views, ran the sign-off command
 with the release bars on all four level configurations, the ECO change
-budget and every own check, in 239 minutes. Its summary:
+budget and every own check, in 237 minutes. Its summary:
 
 - The slice is **signed off** in both revisions: `SIGNOFF PASS dep_slice-base`
   (28 checks) and `SIGNOFF PASS dep_slice-eco` (29 checks, with a `[frozen]`
@@ -50,74 +49,64 @@ budget and every own check, in 239 minutes. Its summary:
   [signoff/pending](signoff/pending): the static IR drop (a fault of the
   command's analysis, `tool:`) and the record that waits on it.
 - Of the 26 steps of the invocation, 4 fail, all on pending items: both
-  cores' sign-offs and the own clock-path slew check of both revisions.
+  cores' sign-offs and the own clock-path slew check of both revisions
+  (1, 5 and 4 pins over at SS, TT and FF in each).
 
-Release 1.1 differs from release 1.0 (`9196e3e`, run 27,
-[record](runs/020-release-signoff.rst)) by the core's tree stage of
-`38f4acb` (plan, Leaf buffers and slow clock nets): with it the sign-off
-command's clock-pin slew passes in both revisions (33.357 ps and 51.229 ps
-against 60 ps at TT; release 1.0: 81 and 86 pins over). Release 1.0 stays
-as recorded.
-
-**After release 1.1**, the latest commit changes the tree stage again for
-the own clock-path check: the slice trunk in legs of at most 40 um, a
-`BUFx12f` at each SRAM clock pin, gate clusters of at most 6 gates over
-30 um, and the tree builder's first buffer of each tree moved onto the way
-from its driver to its loads (plan, Slice trunk; Leaf buffers and slow clock
-nets). On run 27's placement (run 30, [record](runs/023-slice-trunk.rst),
-variant 30d) the own check's pins over the limit fall from 6, 23 and 23 (SS,
-TT, FF) to 1, 5 and 4, with setup +5.87 ps and hold +4.69 ps; no `make signoff` from a clean checkout has built this flow
-yet, so release 1.1 keeps the flow of `cd4ef5e`, and the figures below are
-run 29's unless a row names another run.
+Release 1.2 differs from release 1.1 (`cd4ef5e`, run 29,
+[record](runs/022-clean-signoff-leaf-buffers.rst)) by the core's tree stage
+of run 30 ([record](runs/023-slice-trunk.rst)): the slice trunk in legs of
+at most 40 um, a `BUFx12f` at each SRAM clock pin, gate clusters of at most
+6 gates over 30 um, and the tree builder's first buffer of each tree moved
+onto the way from its driver to its loads (plan, Slice trunk; Leaf buffers
+and slow clock nets). The own clock-path check's misses fall from 6, 23 and
+23 pins (base) and 11, 24 and 23 (ECO) to 1, 5 and 4 in both. Releases 1.0
+(`9196e3e`, run 27) and 1.1 stay as recorded.
 
 An earlier state of this file named `29bed57` release 1.0 (runs 9 to 13). No
 `make signoff` from a clean checkout built it, and its core could not be
 rebuilt from its commit (run 15), so the name went to `9196e3e`; the records
 of runs 9 to 26 keep the old name where they use it.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds both revisions at both levels with their hand-off views:
+Release 1.2 holds both revisions at both levels with their hand-off views:
 routed database, GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF
 and SDC, built by `make` (base) and `make eco-core eco-slice eco-views`
 (ECO) and listed with the integration notes in
-[doc/integration.rst](doc/integration.rst). `make signoff` at `cd4ef5e`
-rebuilds all of it from a clean checkout and judges it (run 29, 239 minutes
-on 15 cores, beside other runs). The RTL is the one frozen at `da7e6f1`.
-Release 1.0 (`9196e3e`, run 27) had the same RTL, grid and ECO stage, and
-the tree stage before `38f4acb`.
+[doc/integration.rst](doc/integration.rst). `make signoff` at `0876ef6`
+rebuilds all of it from a clean checkout and judges it (run 31, 237 minutes
+on 15 cores). The RTL is the one frozen at `da7e6f1`. Releases 1.0
+(`9196e3e`, run 27) and 1.1 (`cd4ef5e`, run 29) had the same RTL, grid and
+ECO stage, and earlier tree stages.
 
 ## Targets and results
 
-Figures are run 29's (release 1.1, `cd4ef5e`) unless the row names another
-run; runs are listed in [runs/index.rst](runs/index.rst). The last column
-gives run 30's figure on the tree stage of the latest commit where it
-differs (the core built from run 27's placement; not a `make signoff`, and
-no ECO on it).
+Figures are run 31's (release 1.2, `0876ef6`) unless the row names another
+run; runs are listed in [runs/index.rst](runs/index.rst).
 
-| Target | Limit | Base (run 29) | ECO revision (run 29) | State | Run 30 (latest commit) |
-|---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.9009 ns (900 ps in the SDC) | slice +19.3 ps; core +14.23 ps (flat timing +14.23 ps) | +7.31 ps (flat +7.31 ps) | met | core +5.87 ps (flat +5.87 ps) |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | slice +9.3 ps at FF; core +3.40 ps at FF (flat +3.40 ps) | +3.56 ps at FF (flat +3.56 ps) | met | core +4.69 ps (flat +4.68 ps) |
-| Throughput | a basis pair every 4 cycles with three multipliers (`bench_pair_interval_cycles` at most 4.0) | 4 cycles, with every stream at a sample every second cycle | the same RTL | met | |
-| Latency | at most 28 cycles, fixed | 28 on every word of every run (spread 0) | 28, no stage added | met | |
-| Slice utilization | 53% within 1 point | 53.07% on the routed slice | the base slice | met | |
-| Outline | 1.9 to 2.1 times as wide as tall | 492.96 x 242.16 um (2.04), from the slice's 115.2 x 190 um | unchanged | met (layout check) | |
-| Channels between slices | at most 10 um | 5 um | unchanged | met (layout check) | |
-| DRC (deck) | no class of error beyond a stock block's | slice and core: 0 judged markers | 0 judged markers | met | not run |
-| SLVT share | at most 25% of cells | 1.91% at most (slice 618 of 32,389) | 1.91% at most | met | core 0.8% in the closure stage |
-| Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 2.666% VDD, 1.886% VSS by the analysis (`tool:`); own `ir-feed` check 0.760% / 0.748% | 2.666% / 1.886% (`tool:`); `ir-feed` 0.759% / 0.749% | slice met; core open (`tool:`; the own check that stands in passes) | not run |
-| Clock-pin slew | 60 ps at TT | slice 22.7 ps; core 33.357 ps, 0 of 3,001 pins over | 51.229 ps, 0 pins over | met | core 31.578 ps, 0 pins over |
-| Clock-path transition (the SDC's limit, own check) | 78 ps at SS, 60 ps at TT and FF on every tree pin | core: 6 pins over at SS (103.8 ps), 23 at TT, 23 at FF | 11 (102.4 ps), 24, 23 | open | 1 (80.3 ps), 5, 4 |
-| Data slew | 320 ps at SS | met at both levels | met | met | met |
-| Port skew | 5% of the period (45 ps) | slice 39.2 ps; core 20.1 ps | 24.1 ps | met | core 27.8 ps |
-| Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 176.40 mW | 176.41 mW | | not run |
-| Cells | slice 50,000, core 18,000 (twice the plan) | slice 27,204 synthesized (32,389 placed); core 11,537 synthesized (15,140 placed) | core 15,140 placed | met | |
-| SRAM orientation | R0, R180, MX, MY only | every SRAM at both levels | unchanged | met | |
-| ECO: basis pins | southern 45% of the east edge (below 108.97 um), same order | | 58.560 to 106.968 um, same order (`[frozen]` pin order kept) | met | |
-| ECO: port budgets | 405 ps in, 450 ps out | | setup +7.31 ps, hold +3.56 ps with them | met | |
-| ECO: cells added, resized or moved | 5% of the top's standard cells, 2% of each slice's | | core 538 of 15,140 (3.55%: 9 resized, 529 moved); slice 0 of 32,389 | met | |
-| ECO: clock tree frozen, latency unchanged | no tree change, new or moved flops on existing leaves | | `[frozen]` clock tree passes, the moved registers on existing east-strip leaves; latency 28 | met | |
+| Target | Limit | Base (run 31) | ECO revision (run 31) | State |
+|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.9009 ns (900 ps in the SDC) | slice +19.3 ps; core +5.87 ps (flat timing +5.87 ps) | +13.04 ps (flat +13.04 ps) | met |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | slice +9.3 ps at FF; core +4.69 ps at FF (flat +4.68 ps) | +4.33 ps at FF (flat +4.33 ps) | met |
+| Throughput | a basis pair every 4 cycles with three multipliers (`bench_pair_interval_cycles` at most 4.0) | 4 cycles, with every stream at a sample every second cycle | the same RTL | met |
+| Latency | at most 28 cycles, fixed | 28 on every word of every run (spread 0) | 28, no stage added | met |
+| Slice utilization | 53% within 1 point | 53.07% on the routed slice | the base slice | met |
+| Outline | 1.9 to 2.1 times as wide as tall | 492.96 x 242.16 um (2.04), from the slice's 115.2 x 190 um | unchanged | met (layout check) |
+| Channels between slices | at most 10 um | 5 um | unchanged | met (layout check) |
+| DRC (deck) | no class of error beyond a stock block's | slice and core: 0 judged markers | 0 judged markers | met |
+| SLVT share | at most 25% of cells | 1.91% at most (slice 618 of 32,389) | 1.91% at most | met |
+| Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 2.666% VDD, 1.886% VSS by the analysis (`tool:`); own `ir-feed` check 0.776% / 0.797% | 2.666% / 1.886% (`tool:`); `ir-feed` 0.775% / 0.795% | slice met; core open (`tool:`; the own check that stands in passes) |
+| Clock-pin slew | 60 ps at TT | slice 22.7 ps; core 31.578 ps, 0 pins over | 34.119 ps, 0 pins over | met |
+| Clock-path transition (the SDC's limit, own check) | 78 ps at SS, 60 ps at TT and FF on every tree pin | core: 1 pin over at SS (80.3 ps), 5 at TT (77.2 ps), 4 at FF | 1 (81.7 ps), 5, 4 | open |
+| Data slew | 320 ps at SS | met at both levels | met | met |
+| Port skew | 5% of the period (45 ps) | slice 39.2 ps; core 27.8 ps | 36.4 ps | met |
+| Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 176.92 mW | 176.94 mW | |
+| Cells | slice 50,000, core 18,000 (twice the plan) | slice 27,204 synthesized (32,389 placed); core 11,537 synthesized (15,270 placed) | core 15,270 placed | met |
+| SRAM orientation | R0, R180, MX, MY only | every SRAM at both levels | unchanged | met |
+| ECO: basis pins | southern 45% of the east edge (below 108.97 um), same order | | 58.58 to 106.97 um, same order (`[frozen]` pin order kept) | met |
+| ECO: port budgets | 405 ps in, 450 ps out | | setup +13.04 ps, hold +4.33 ps with them | met |
+| ECO: cells added, resized or moved | 5% of the top's standard cells, 2% of each slice's | | core 543 of 15,270 (3.56%: 1 added, 11 resized, 531 moved); slice 0 of 32,389 | met |
+| ECO: clock tree frozen, latency unchanged | no tree change, new or moved flops on existing leaves | | `[frozen]` clock tree passes, the moved registers on existing east-strip leaves; latency 28 | met |
 
 ## What is closed and what is open
 
@@ -134,11 +123,11 @@ reference entry of every stream is checked. The slice is signed off in both
 revisions. The core meets setup and hold at every corner in both modes and
 both revisions, in sign-off and in flat timing, with each slice's own reset
 register at its pins, a designed clock tree whose register clock pins meet
-the 60 ps clock-pin slew (release 1.1), a power grid whose stacks keep
+the 60 ps clock-pin slew (releases 1.1 and 1.2), a power grid whose stacks keep
 within the width and enclosure rules (the deck's DRC passes), the routed
 closure and hold stages, and the I/O ECO as a scripted stage whose route
 converges on the new grid. The hand-off views of both revisions build from a
-clean checkout (runs 27 and 29).
+clean checkout (runs 27, 29 and 31).
 
 Open, in [signoff/pending](signoff/pending) with its figure unless said
 otherwise:
@@ -147,61 +136,55 @@ otherwise:
   each slice's whole current at one node in the middle of each of its M5 pin
   shapes, so the current runs along 0.12 um pins that the real slice feeds
   along their whole length: 2.666% on VDD and 1.886% on VSS on the grid of
-  `92e298f` (runs 23, 24, 26, 27, 28 and 29; 3.57% and 3.96% on the older
+  `92e298f` (runs 23, 24, 26 to 29 and 31; 3.57% and 3.96% on the older
   grid of runs 10 to 21), plan, Power grid, with the hand estimate. It stood
-  again with signoff 1.6d in run 29. The own check `make ir-feed` stands in:
-  it takes the stacks on every slice pin from the layout and the resistances
-  and power from the analysis's own files, and adds the analysis's worst
-  drop over the core's own cells; it passes in both revisions of run 29
-  (0.760% and 0.748%; ECO 0.759% and 0.749%).
+  again with signoff 1.6d in runs 29 and 31. The own check `make ir-feed`
+  stands in: it takes the stacks on every slice pin from the layout and the
+  resistances and power from the analysis's own files, and adds the
+  analysis's worst drop over the core's own cells; it passes in both
+  revisions of run 31 (0.776% and 0.797%; ECO 0.775% and 0.795%).
 - **The own clock-path transition check** (`make clock-slew`, the SDC's
   78 ps at SS and 60 ps at TT and FF on every pin of the tree; no register
-  clock pin is among the misses): release 1.1 (run 29) 6, 23 and 23 pins
-  over at SS, TT and FF in the base (worst 103.8 ps at a repeater of the
-  slice trunk, whose root net is routed over 197 um), 11, 24 and 23 in the
-  ECO revision (102.4 ps); release 1.0 48 and 45 pins at SS. The tree stage
-  of the latest commit (run 30, [record](runs/023-slice-trunk.rst), variant
-  30d) takes the base to 1, 5 and 4 (80.3 ps at SS, 77.2 ps at TT): what is
-  left are three repeaters that `repair_clock_nets` puts on the long wires
-  from the clock's root and delay line to the branch heads (64 to 77 ps at
-  TT). Shorter repeat lengths reached into the tree builder's own nets and
-  spread the registers over 52 to 102 ps (run 30, variants 30a and 30c), so
-  the next attempt has to repeat those wires alone.
+  clock pin is among the misses): release 1.2 (run 31) 1, 5 and 4 pins over
+  at SS, TT and FF in both revisions (80.3 ps at SS and 77.2 ps at TT in the
+  base, 81.7 and 78.6 ps in the ECO revision); release 1.1 6, 23 and 23;
+  release 1.0 48 pins at SS. What is left are three repeaters that
+  `repair_clock_nets` puts on the long wires from the clock's root and delay
+  line to the branch heads (`wire7490`, `wire7477`, `clock_gate_root`).
+  Shorter repeat lengths for `repair_clock_nets` reached into the tree
+  builder's own nets and spread the registers over 52 to 102 ps (run 30,
+  variants 30a and 30c), so the next attempt has to repeat those wires
+  alone.
 - The core has no row in `runs/signoff.csv` until it is signed off, in
   either revision (`dep_core:record`, `dep_core_eco:record`).
-- A `make signoff` from a clean checkout of the latest commit's tree stage
-  (run 30 is a trial on run 27's placement at 4 threads).
-- The ECO's port skew passed with 1.6 ps to spare in release 1.0 (43.4 ps
-  against 45 ps); in release 1.1 it has 20.9 ps to spare (24.1 ps). Not in
-  `signoff/pending`, since it passes.
 
 ## Own checks
 
 The sign-off command covers function, timing, layout, power and the decks.
 These scripts cover the rest, and each is seen to fail on a bad input.
-Results are run 29's (release 1.1) unless the row says otherwise; the
+Results are run 31's (release 1.2) unless the row says otherwise; the
 records give the earlier runs.
 
 | Check | Command | Bad input | Result |
 |---|---|---|---|
 | Four-state reset simulation (Icarus), and the internal resets change only on their clock edges | `make xsim` | `make xsim-bad`, `make xsim-bad-reset` | pass on the RTL (CI) and on the final netlists of both revisions |
 | Scan shift through every chain | `make scan-shift LEVEL=...`, `make eco-scan-shift` | `make scan-shift-bad` (CI) | slice: 4 chains of 682 flops; core: 20 chains of 86 to 964 flops, in both revisions |
-| Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass: base func SS setup +14.23 ps, SS hold +23.94 ps, FF hold +3.40 ps, shift FF hold +3.40 ps; ECO +7.31, +23.30, +3.56, +3.56 ps; run 30's core (30d) +5.87, +23.45, +4.68, +4.68 ps |
-| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS: 6 pins over 78 ps at SS (103.8 ps), 23 over 60 ps at TT, 23 at FF; ECO 11 (102.4 ps), 24, 23; run 30's core (30d) 1 (80.3 ps), 5, 4; slice not applicable (its SDC sets no limit, see Known weaknesses) |
-| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | pass: VDD 0.760%, VSS 0.748% (ECO 0.759%, 0.749%) on the bound with the gain-SRAM pins at 2.5 times the mean; it failed on the older grid (run 21: 1.454% and 2.075%) |
+| Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass: base func SS setup +5.87 ps, SS hold +23.45 ps, FF hold +4.68 ps, shift FF hold +4.68 ps; ECO +13.04, +23.46, +4.33, +4.33 ps |
+| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS: 1 pin over 78 ps at SS (80.3 ps), 5 over 60 ps at TT (77.2 ps), 4 at FF; ECO 1 (81.7 ps), 5, 4; slice not applicable (its SDC sets no limit, see Known weaknesses) |
+| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | pass: VDD 0.776%, VSS 0.797% (ECO 0.775%, 0.795%) on the bound with the gain-SRAM pins at 2.5 times the mean; it failed on the older grid (run 21: 1.454% and 2.075%) |
 | Utilization, outline, channels, pins, SRAM orientation | `make layout-check LEVEL=...` | `make layout-check-bad` | slice and core pass |
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
 | SLVT share | `make vt-share ODB=...` | `make vt-share-bad` (CI) | 1.91% at most, both revisions |
 | Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | pass: every ECO port register within 10 um of its pin; base on run 10 (farthest of 276 at 3.4 um) |
-| ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | pass: core 3.55%, slice 0% |
+| ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | pass: core 3.56%, slice 0% |
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
 with the release bars and every check above on both, with a summary in
-`build/checks/signoff/summary.txt`. Run 29's summary is in its
-[record](runs/022-clean-signoff-leaf-buffers.rst): 22 of 26 steps pass; the
+`build/checks/signoff/summary.txt`. Run 31's summary is in its
+[record](runs/024-clean-signoff-slice-trunk.rst): 22 of 26 steps pass; the
 four that fail are both cores' sign-offs (on the drop's `tool:` items and
 the records only) and both cores' clock-path slew checks, all on pending
-items. Earlier invocations from a clean checkout are runs 15, 21, 24 and 27
+items. Earlier invocations from a clean checkout are runs 15, 21, 24, 27 and 29
 (records in [runs/index.rst](runs/index.rst)).
 
 ## Known weaknesses
