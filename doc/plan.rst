@@ -640,8 +640,8 @@ driver sees one short wire. It drives the heads of all branches.
      - the tree builder's tree for that region alone
    * - Gate clusters
      - one buffer for all gates, then one for each cluster
-     - 12 clusters of clock gates with 20, 40 or 64 registers each (7 up to
-       run 28)
+     - 13 clusters of clock gates with 20, 40 or 64 registers each on run
+       27's placement (12 in runs 30 and 31, 7 up to run 28)
      - the clock gates (``ICGx3``), then the tree builder's tree for each gate
    * - Slices
      - the slice trunk
@@ -657,7 +657,13 @@ The port registers belong to the regions they stand in: the west edge's to the
 north region above slice 0, the east edge's to the east strip. Each edge's
 registers therefore share one local tree and one delay line.
 
-The clock gates are grouped by register count (within a factor of 1.5), no
+Each clock gate first moves to the middle of the box of its registers
+(``center_clock_gates``), where the tree builder would move it anyway (its
+clock gater move), so that the clusters are formed where the gates will
+stand: up to run 31 the gates were clustered at their placed positions, and
+the tree builder then took the three reference gates of one cluster from
+x = 167 to 197 um out to x = 43, 160 and 273 um (run records, Run 32). The
+clock gates are grouped by register count (within a factor of 1.5), no
 wider than 30 um and no more than 6 gates to a cluster (``GATE_CLUSTER_SPAN``,
 ``GATE_CLUSTER_SIZE``). Up to run 28 a cluster took 12 gates over 60 um, and
 the farthest gates of two clusters saw 61 to 66 ps at TT after routing. A gated register sees
@@ -729,7 +735,16 @@ buffer's delay) of the target:
    at SS; a ``BUFx12f`` drives it (``SRAM_CLOCK_BUFFER``).
 
 The tree's long wires (over 80 um) are then repeated, and steps 1 to 3 are
-repeated for the delay that the repeaters add. Leaf buffers that the tree
+repeated for the delay that the repeaters add. ``repair_clock_nets`` does
+the first repeat on its own estimate of each wire. ``repeat_clock_wires``
+then takes every net of the distribution above the tree builder's trees
+(the root, region, gate-cluster and delay buffers and those repeaters) and
+leads a chain of ``BUFx12f`` in equal legs to every load pin further than
+``CLOCK_REPEAT_LENGTH`` (50 um, pin to pin) from its driver's pin. On run
+30's routed core every such wire of up to 50 um met 60 ps at TT, and the
+two that missed were 56 and 101 um long (run records, Run 32). A shorter
+length for ``repair_clock_nets`` itself would repeat the tree builder's
+own nets as well (runs 30a and 30c). Leaf buffers that the tree
 builder left more than 15 um from their registers are first moved to them,
 with their dummy loads, and the slow nets split (Leaf buffers and slow clock
 nets). The line-up measures late
@@ -888,6 +903,11 @@ With the trunk of short legs (Slice trunk), the SRAMs' ``BUFx12f``, gate
 clusters of 6 gates and the first buffers moved, run 30 leaves 1 pin over
 at SS, 5 at TT and 4 at FF, all repeaters of the long wires from the
 clock's root to the branch heads, with setup +5.87 ps and hold +4.69 ps.
+With those wires repeated in legs of at most 50 um and the clock gates
+moved to their registers before clustering, run 32 leaves no pin over the
+limit (54.1 ps at SS, 49.7 ps at TT), with setup +16.53 ps, hold +3.80 ps
+and port skew 22.1 ps; the distribution's repeaters add about 70 ps to the
+mean insertion at SS.
 
 Routed clock wires
 ^^^^^^^^^^^^^^^^^^

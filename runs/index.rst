@@ -332,3 +332,13 @@ sign-off deck's judged markers.
      - 0, 0
      - slice not recorded; core 2,342 (sign-off's cell area)
      - :doc:`024-clean-signoff-slice-trunk`
+   * - 32
+     - core
+     - tree stage trials on run 27's placement: repeaters in legs of at most 50 um on the distribution's wires (32a, stopped at global route: registers spread over 72 ps), and the clock gates moved to their registers before clustering (32b, the flow) to GDS and views; own clock-path check passes (0 pins over); sign-off's slack and clocks groups and flat timing pass; other groups and the ECO not run
+     - +16.53
+     - 0
+     - +3.80
+     - 0
+     - 0, not run
+     - not recorded
+     - :doc:`025-distribution-repeaters`

@@ -49,6 +49,7 @@ set ::register_clusters [split_clock_net $::clock_root [register_regions $free] 
 foreach cluster $::register_clusters {
   puts "clock: [[lindex $cluster 0] getName], [llength [lindex $cluster 1]] registers"
 }
+puts "clock: [center_clock_gates $::clock_root] clock gates moved to the middle of their registers"
 set ::gate_clusters [cluster_clock_gates $::clock_root $::env(CLOCK_TRUNK_BUFFER) \
   $::env(GATE_CLUSTER_SPAN) $::env(GATE_CLUSTER_SIZE)]
 

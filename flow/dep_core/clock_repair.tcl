@@ -46,6 +46,8 @@ attach_macro_clocks $::sram_clocks clk [expr {$::env(SRAM_CLOCK_LEAD) * 1e-12}] 
 # Repeat the long clock wires, then line everything up again for the delay
 # that the repeaters added
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+set repeated [repeat_clock_wires $::env(CLOCK_REPEAT_LENGTH) $::env(CLOCK_TRUNK_BUFFER)]
+puts "clock: $repeated repeaters on the long wires of the distribution"
 line_up_clusters $::register_clusters $::gate_clusters $step_tolerance $::env(CLOCK_TRUNK_BUFFER)
 line_up_slices $::clock_root $trunk $insertion $step_tolerance $::env(CLOCK_TRUNK_BUFFER)
 

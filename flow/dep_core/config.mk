@@ -105,6 +105,10 @@ export CLOCK_TRUNK_SEGMENT = 40
 # into the tree builder's own level nets and spread the top's registers over
 # 102 and 52 ps, against 37 ps at 80 um (run 30)
 export CLOCK_WIRE_LENGTH = 80
+# Longest wire (um, pin to pin on the placement) of the clock's distribution
+# above the tree builder's trees: on run 30's routed core every such wire of
+# at most 50 um met 60 ps at TT, and the two that missed were 56 and 101 um
+export CLOCK_REPEAT_LENGTH = 50
 export CLOCK_LEAF_DISTANCE = 15
 # Slew (ps, at SS on the placement's estimate) over which the tree stage
 # splits a tree builder's net, and the layer on which it judges leaf wires

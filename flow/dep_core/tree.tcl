@@ -287,6 +287,37 @@ proc register_regions {iterms} {
   return $groups
 }
 
+# Move each clock gate to the middle of the box of its output net's load
+# pins. The tree builder moves every clock gate there (its clock gater
+# move), after the gates have been clustered by their placed positions: on
+# run 27's placement it took the three reference gates of one cluster from
+# x = 167 to 197 um out to x = 43, 160 and 273 um, and that cluster's
+# registers spread over 38 ps (run 30) and 74 ps (run 31). Moving them first
+# lets the clusters and their buffers see where the gates will stand.
+# Returns the number of gates moved.
+proc center_clock_gates {net} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [iterm_center $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set box [$gate getBBox]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$box getDX]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$box getDY]) / 2}]
+    $gate setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
+
 # Split the clock gates off a clock net into clusters of gates with about
 # the same number of registers (a factor of 1.5 at most), no wider than span
 # (um) and no more than size gates, behind one buffer at the middle of all
@@ -440,6 +471,95 @@ proc pull_tree_roots {distance} {
     incr moved
   }
   puts "clock: $moved first buffers of the tree builder's trees moved to their loads"
+}
+
+# Centre (dbu) of a pin's shapes
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Repeat the long wires of the clock's distribution: the clock nets driven
+# by a buffer that the tree builder did not make (root, region, gate-cluster
+# and delay buffers, and the repeaters of repair_clock_nets). Wherever a
+# load pin is further than length (um, Manhattan) from its driver's pin, a
+# chain of buffers in equal legs leads from the driver to that load and the
+# loads within a quarter of length of it. repair_clock_nets repeats only
+# wires that it estimates over CLOCK_WIRE_LENGTH and leaves weak repeaters
+# in the crowded rows: on run 30's routed core, every such wire of at most
+# 50 um met 60 ps at TT, while a BUFx16f with a load 101 um away (routed
+# 102 um) gave 77 ps, and a BUFx6f with two loads 49 and 56 um away (routed
+# 85 um) gave 66 ps. Returns the number of buffers added.
+set ::clock_repeat_count 0
+proc repeat_clock_wires {length buffer_cell} {
+  set block [ord::get_db_block]
+  set limit [expr {$length * [$block getDbUnitsPerMicron]}]
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend queue $net
+    }
+  }
+  set added 0
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [concat $iterm [iterm_center $iterm]]
+      }
+    }
+    if {$driver eq "" || [string match clkbuf_* [[$driver getInst] getName]] || \
+        ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [iterm_center $driver] x0 y0
+    set far ""
+    set farthest $limit
+    foreach load $loads {
+      lassign $load iterm x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $farthest} {
+        set far $load
+        set farthest $distance
+      }
+    }
+    if {$far eq ""} continue
+    lassign $far - fx fy
+    set group {}
+    set x1 0
+    set y1 0
+    foreach load $loads {
+      lassign $load iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= $limit / 4} {
+        lappend group $iterm
+        incr x1 $x
+        incr y1 $y
+      }
+    }
+    set x1 [expr {$x1 / [llength $group]}]
+    set y1 [expr {$y1 / [llength $group]}]
+    set legs [expr {max(2, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double($limit))))}]
+    set input $net
+    for {set leg 1} {$leg < $legs} {incr leg} {
+      set buffer [clock_buffer clock_repeater_$::clock_repeat_count $buffer_cell \
+        [expr {$x0 + ($x1 - $x0) * $leg / $legs}] [expr {$y0 + ($y1 - $y0) * $leg / $legs}] $input]
+      incr ::clock_repeat_count
+      incr added
+      set input [[$buffer findITerm Y] getNet]
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts [format "clock: %s to %s, %.1f um, %d loads behind %d repeaters" [[$driver getInst] getName] \
+      [[[lindex $far 0] getInst] getName] [expr {$farthest / double([$block getDbUnitsPerMicron])}] \
+      [llength $group] [expr {$legs - 1}]]
+    lappend queue $net $input
+  }
+  return $added
 }
 
 # Put a buffer ahead of a cell's input and return the buffer

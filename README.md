@@ -21,9 +21,11 @@ the east strip with the basis port registers. The routed slice is in
 [doc/images/dep_slice_route.png](doc/images/dep_slice_route.png) (run 9),
 the ECO revision of release 1.0 in
 [doc/images/dep_core_eco_route_run26.png](doc/images/dep_core_eco_route_run26.png)
-(run 26, whose figures run 27 repeated), and release 1.1's core in
+(run 26, whose figures run 27 repeated), release 1.1's core in
 [doc/images/dep_core_route_run29.png](doc/images/dep_core_route_run29.png)
-(run 29).
+(run 29), and the core with the tree stage of the latest commit in
+[doc/images/dep_core_route_run32.png](doc/images/dep_core_route_run32.png)
+(run 32).
 
 The design ships in two revisions. The base revision has the basis pins in
 the middle of the east edge. The ECO revision (the I/O ECO of the
@@ -61,6 +63,20 @@ onto the way from its driver to its loads (plan, Slice trunk; Leaf buffers
 and slow clock nets). The own clock-path check's misses fall from 6, 23 and
 23 pins (base) and 11, 24 and 23 (ECO) to 1, 5 and 4 in both. Releases 1.0
 (`9196e3e`, run 27) and 1.1 stay as recorded.
+
+**After release 1.2**, the latest commit changes the tree stage for the
+three pins that are left: `repeat_clock_wires` leads a chain of buffers in
+legs of at most 50 um to every load of the clock's distribution (above the
+tree builder's trees) that stands further away, and `center_clock_gates`
+moves each clock gate to its registers before the gates are clustered, as
+the tree builder would move it later (plan, Target insertion; Branches).
+Run 32 ([record](runs/025-distribution-repeaters.rst)) judged it on run 27's
+placement: routed, the own clock-path check passes (no pin over; 54.1 ps
+at SS, 49.7 ps at TT), and the sign-off command's slack and clocks groups
+and flat timing pass (setup +16.53 ps, hold +3.80 ps, port skew 22.1 ps).
+Its other groups, the ECO revision and the other own checks were not run on
+it. No `make signoff` from a clean checkout has built this flow yet, so
+release 1.2 keeps the flow of `0876ef6`, and the figures below are run 31's.
 
 An earlier state of this file named `29bed57` release 1.0 (runs 9 to 13). No
 `make signoff` from a clean checkout built it, and its core could not be
@@ -153,8 +169,9 @@ otherwise:
   line to the branch heads (`wire7490`, `wire7477`, `clock_gate_root`).
   Shorter repeat lengths for `repair_clock_nets` reached into the tree
   builder's own nets and spread the registers over 52 to 102 ps (run 30,
-  variants 30a and 30c), so the next attempt has to repeat those wires
-  alone.
+  variants 30a and 30c). The latest commit repeats those wires alone
+  (run 32), and on run 27's placement the check then passes with no pin
+  over (54.1 ps at SS, 49.7 ps at TT), not yet from a clean checkout.
 - The core has no row in `runs/signoff.csv` until it is signed off, in
   either revision (`dep_core:record`, `dep_core_eco:record`).
 
