@@ -43,7 +43,7 @@ The change
 ----------
 
 ``flow/dep_core/tree.tcl``, ``clock.tcl``, ``clock_repair.tcl`` and
-``config.mk`` (plan, Target insertion; Branches):
+``config.mk`` (plan, Structure; Target insertion):
 
 - ``repeat_clock_wires`` runs right after ``repair_clock_nets`` and before
   the branches are lined up again. On every clock net driven by a buffer

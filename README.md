@@ -69,7 +69,7 @@ three pins that are left: `repeat_clock_wires` leads a chain of buffers in
 legs of at most 50 um to every load of the clock's distribution (above the
 tree builder's trees) that stands further away, and `center_clock_gates`
 moves each clock gate to its registers before the gates are clustered, as
-the tree builder would move it later (plan, Target insertion; Branches).
+the tree builder would move it later (plan, Structure; Target insertion).
 Run 32 ([record](runs/025-distribution-repeaters.rst)) judged it on run 27's
 placement: routed, the own clock-path check passes (no pin over; 54.1 ps
 at SS, 49.7 ps at TT), and the sign-off command's slack and clocks groups
