@@ -907,7 +907,11 @@ With those wires repeated in legs of at most 50 um and the clock gates
 moved to their registers before clustering, run 32 leaves no pin over the
 limit (54.1 ps at SS, 49.7 ps at TT), with setup +16.53 ps, hold +3.80 ps
 and port skew 22.1 ps; the distribution's repeaters add about 70 ps to the
-mean insertion at SS.
+mean insertion at SS. Built from a clean checkout (run 33), the stage gives
+the same tree and global-route figures, setup +16.55 ps, hold +3.97 ps and
+port skew 21.9 ps, and the check passes in both revisions (in the ECO
+revision 64.5 ps at SS, at a basis register that the ECO moved onto a leaf;
+run records, Run 33).
 
 Routed clock wires
 ^^^^^^^^^^^^^^^^^^
@@ -974,7 +978,13 @@ them (run records, Run 18). Two stages of the project's own therefore follow the
   database in a session of its own with both corners and the stage's SDC,
   routes it globally again, repairs hold to the same 10 ps, legalizes only
   the new buffers with every other cell locked, routes their nets and writes
-  the database that detailed routing reads.
+  the database that detailed routing reads. Ahead of the hold repair it
+  repairs setup to 10 ps and then every net within 10% of its slew limit
+  (``GRT_SLEW_MARGIN``), not only those over it: routing read a net of 32
+  register inputs, 50 um from its driver over M2 and M3, 7% above the
+  global-route estimate (325 against 303 ps at FF), and the routed core
+  then failed the 320 ps data-pin limit at FF on 8 pins (run records,
+  Run 34).
 - After the routed closure swaps, ``flow/dep_core/hold_buffers.tcl`` takes
   every endpoint within 3 ps of its hold check at FF on extracted wires,
   where its setup at SS can pay, and puts one BUFx2 for each 7 ps it lacks

@@ -342,3 +342,23 @@ sign-off deck's judged markers.
      - 0, not run
      - not recorded
      - :doc:`025-distribution-repeaters`
+   * - 33
+     - slice and core, both revisions
+     - ``make signoff`` from a clean checkout at ``f909562`` (the tree stage of run 32b): both revisions to GDS and views, release sign-off on four configurations, change budget and own checks; 2 of 26 steps fail; the own clock-path check passes in both revisions; the ECO core fails only ir (``tool:``) and record, the base core also data slew at FF (8 pins, 325.8 ps against 320 ps)
+     - +19.3, +16.55; ECO +12.70
+     - 0, 0
+     - +9.3, +3.97; ECO +5.15
+     - 0, 0
+     - 0, 0
+     - slice not recorded; core 2,370 (sign-off's cell area)
+     - :doc:`026-clean-signoff-repeaters`
+   * - 34
+     - core
+     - global-route repair with a 10% slew margin, on run 32b's global route, to GDS and views (detailed route on 4 threads): no data pin over its slew limit after the closure (run 33: 8 at FF); sign-off's electrical, slack, clocks and routing groups, the own clock-path check and flat timing pass; the ECO revision built on it passes the same groups (setup +10.81 ps, hold +4.39 ps)
+     - +11.95
+     - 0
+     - +4.52
+     - 0
+     - 0, not run
+     - not recorded
+     - :doc:`027-grt-slew-margin`

@@ -62,7 +62,11 @@ foreach inst [$block getInsts] {
 # Buffers are not removed: in run 23 the repair took a buffer out of the scan
 # enable's tree to speed a flow-only path, and left 94 scan inputs on one
 # BUFx5 at 356 ps of slew. repair_design then mends any net that the repair
-# left over its slew or capacitance limit.
+# left over its slew or capacitance limit, or within GRT_SLEW_MARGIN percent
+# of its slew limit: detailed routing adds to the estimate of global route,
+# and in run 32 two nets of 36 register inputs each, 50 um from their
+# driver, read 302 ps at global route and 325 ps routed at FF, against the
+# 320 ps of the registers' data pins.
 proc slew_violations {} {
   sta::with_output_to_variable report {
     report_check_types -max_slew -violators -format end
@@ -72,7 +76,7 @@ proc slew_violations {} {
 if {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne ""} {
   puts [format "grt_hold: before: %d pins over their slew limit" [slew_violations]]
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-  repair_design -verbose
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
   puts [format "grt_hold: after setup repair: worst setup %.2f ps, %d pins over their slew limit" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [slew_violations]]
 }

@@ -23,9 +23,14 @@ the ECO revision of release 1.0 in
 [doc/images/dep_core_eco_route_run26.png](doc/images/dep_core_eco_route_run26.png)
 (run 26, whose figures run 27 repeated), release 1.1's core in
 [doc/images/dep_core_route_run29.png](doc/images/dep_core_route_run29.png)
-(run 29), and the core with the tree stage of the latest commit in
+(run 29), the core with the tree stage of `1b32f11` in
 [doc/images/dep_core_route_run32.png](doc/images/dep_core_route_run32.png)
-(run 32).
+(run 32) and
+[doc/images/dep_core_route_run33.png](doc/images/dep_core_route_run33.png)
+(run 33, from a clean checkout), and the core with the latest commit's
+global-route repair in
+[doc/images/dep_core_route_run34.png](doc/images/dep_core_route_run34.png)
+(run 34).
 
 The design ships in two revisions. The base revision has the basis pins in
 the middle of the east edge. The ECO revision (the I/O ECO of the
@@ -64,19 +69,34 @@ and slow clock nets). The own clock-path check's misses fall from 6, 23 and
 23 pins (base) and 11, 24 and 23 (ECO) to 1, 5 and 4 in both. Releases 1.0
 (`9196e3e`, run 27) and 1.1 stay as recorded.
 
-**After release 1.2**, the latest commit changes the tree stage for the
-three pins that are left: `repeat_clock_wires` leads a chain of buffers in
-legs of at most 50 um to every load of the clock's distribution (above the
-tree builder's trees) that stands further away, and `center_clock_gates`
-moves each clock gate to its registers before the gates are clustered, as
-the tree builder would move it later (plan, Structure; Target insertion).
-Run 32 ([record](runs/025-distribution-repeaters.rst)) judged it on run 27's
-placement: routed, the own clock-path check passes (no pin over; 54.1 ps
-at SS, 49.7 ps at TT), and the sign-off command's slack and clocks groups
-and flat timing pass (setup +16.53 ps, hold +3.80 ps, port skew 22.1 ps).
-Its other groups, the ECO revision and the other own checks were not run on
-it. No `make signoff` from a clean checkout has built this flow yet, so
-release 1.2 keeps the flow of `0876ef6`, and the figures below are run 31's.
+**After release 1.2.** Commit `1b32f11` changed the tree stage for the
+three clock pins that release 1.2 leaves over the clock-path limit:
+`repeat_clock_wires` leads a chain of buffers in legs of at most 50 um to
+every load of the clock's distribution (above the tree builder's trees) that
+stands further away, and `center_clock_gates` moves each clock gate to its
+registers before the gates are clustered, as the tree builder would move it
+later (plan, Structure; Target insertion). Run 33
+([record](runs/026-clean-signoff-repeaters.rst)) is `make signoff` from a
+clean checkout of `f909562` (that flow) on 28 December 2026, 212 minutes:
+2 of 26 steps fail. The own clock-path check passes in both revisions (no
+pin over; 54.1 ps at SS, 49.7 ps at TT), every other own check passes, both
+slices are signed off, and the ECO core fails only on its pending items
+(the `tool:` drop and the record). The base core fails on those and on
+data slew at FF: 8 register data pins of the reference log at up to
+325.8 ps against 320 ps, on one net of 32 register inputs 50 um from its
+driver that global route had read 7% lower and its repair had left. So
+`f909562` is not a release.
+
+The latest commit repairs at global route every net within 10% of its slew
+limit, not only those over it (plan, Hold repair). Run 34
+([record](runs/027-grt-slew-margin.rst)) built it from run 32's global
+route, routed on 4 threads. With it, no data pin is over its limit in either
+revision (worst 290.0 ps at FF), and the sign-off command's electrical,
+slack, clocks and routing groups, the own clock-path check and flat timing
+pass: setup +11.95 ps, hold +4.52 ps, port skew 22.2 ps (ECO +10.81 ps,
++4.39 ps, 35.0 ps). No `make signoff` from a clean checkout has built this
+commit yet. Release 1.2 keeps the flow of `0876ef6`, and the figures below
+are run 31's.
 
 An earlier state of this file named `29bed57` release 1.0 (runs 9 to 13). No
 `make signoff` from a clean checkout built it, and its core could not be
@@ -113,8 +133,8 @@ run; runs are listed in [runs/index.rst](runs/index.rst).
 | SLVT share | at most 25% of cells | 1.91% at most (slice 618 of 32,389) | 1.91% at most | met |
 | Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 2.666% VDD, 1.886% VSS by the analysis (`tool:`); own `ir-feed` check 0.776% / 0.797% | 2.666% / 1.886% (`tool:`); `ir-feed` 0.775% / 0.795% | slice met; core open (`tool:`; the own check that stands in passes) |
 | Clock-pin slew | 60 ps at TT | slice 22.7 ps; core 31.578 ps, 0 pins over | 34.119 ps, 0 pins over | met |
-| Clock-path transition (the SDC's limit, own check) | 78 ps at SS, 60 ps at TT and FF on every tree pin | core: 1 pin over at SS (80.3 ps), 5 at TT (77.2 ps), 4 at FF | 1 (81.7 ps), 5, 4 | open |
-| Data slew | 320 ps at SS | met at both levels | met | met |
+| Clock-path transition (the SDC's limit, own check) | 78 ps at SS, 60 ps at TT and FF on every tree pin | core: 1 pin over at SS (80.3 ps), 5 at TT (77.2 ps), 4 at FF | 1 (81.7 ps), 5, 4 | open in release 1.2; met from a clean checkout of `f909562` (run 33: 0 pins, 54.1 ps at SS, both revisions) |
+| Data slew | 320 ps at every corner | met at both levels | met | met in release 1.2; run 33 (`f909562`) missed it at FF on 8 pins of the base core (325.8 ps); the latest commit's fix passes on run 34 (290.0 ps worst), not yet from a clean checkout |
 | Port skew | 5% of the period (45 ps) | slice 39.2 ps; core 27.8 ps | 36.4 ps | met |
 | Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 176.92 mW | 176.94 mW | |
 | Cells | slice 50,000, core 18,000 (twice the plan) | slice 27,204 synthesized (32,389 placed); core 11,537 synthesized (15,270 placed) | core 15,270 placed | met |
@@ -143,7 +163,7 @@ the 60 ps clock-pin slew (releases 1.1 and 1.2), a power grid whose stacks keep
 within the width and enclosure rules (the deck's DRC passes), the routed
 closure and hold stages, and the I/O ECO as a scripted stage whose route
 converges on the new grid. The hand-off views of both revisions build from a
-clean checkout (runs 27, 29 and 31).
+clean checkout (runs 27, 29, 31 and 33).
 
 Open, in [signoff/pending](signoff/pending) with its figure unless said
 otherwise:
@@ -152,26 +172,37 @@ otherwise:
   each slice's whole current at one node in the middle of each of its M5 pin
   shapes, so the current runs along 0.12 um pins that the real slice feeds
   along their whole length: 2.666% on VDD and 1.886% on VSS on the grid of
-  `92e298f` (runs 23, 24, 26 to 29 and 31; 3.57% and 3.96% on the older
+  `92e298f` (runs 23, 24, 26 to 29, 31 and 33; 3.57% and 3.96% on the older
   grid of runs 10 to 21), plan, Power grid, with the hand estimate. It stood
-  again with signoff 1.6d in runs 29 and 31. The own check `make ir-feed`
+  again with signoff 1.6d in runs 29, 31 and 33. The own check `make ir-feed`
   stands in: it takes the stacks on every slice pin from the layout and the
   resistances and power from the analysis's own files, and adds the
   analysis's worst drop over the core's own cells; it passes in both
-  revisions of run 31 (0.776% and 0.797%; ECO 0.775% and 0.795%).
-- **The own clock-path transition check** (`make clock-slew`, the SDC's
-  78 ps at SS and 60 ps at TT and FF on every pin of the tree; no register
-  clock pin is among the misses): release 1.2 (run 31) 1, 5 and 4 pins over
-  at SS, TT and FF in both revisions (80.3 ps at SS and 77.2 ps at TT in the
-  base, 81.7 and 78.6 ps in the ECO revision); release 1.1 6, 23 and 23;
-  release 1.0 48 pins at SS. What is left are three repeaters that
-  `repair_clock_nets` puts on the long wires from the clock's root and delay
-  line to the branch heads (`wire7490`, `wire7477`, `clock_gate_root`).
-  Shorter repeat lengths for `repair_clock_nets` reached into the tree
-  builder's own nets and spread the registers over 52 to 102 ps (run 30,
-  variants 30a and 30c). The latest commit repeats those wires alone
-  (run 32), and on run 27's placement the check then passes with no pin
-  over (54.1 ps at SS, 49.7 ps at TT), not yet from a clean checkout.
+  revisions of run 31 (0.776% and 0.797%; ECO 0.775% and 0.795%) and of
+  run 33 (0.754% and 0.896%; ECO 0.754% and 0.894%).
+- **Data slew of the base core at FF**
+  (`dep_core:electrical:slew/func/FF` and `slew/shift/FF`): run 33, a clean
+  checkout of `f909562`, left 8 register data pins of the reference log
+  over the 320 ps limit at FF (325.8 ps at
+  `u_ref_log.entries[4].high_value[11]$_DFF_P_/D`), on a net of 32 register
+  inputs 50 um from its driver, routed over M2 and M3, that global route had
+  read at 302.7 ps. Release 1.2 (run 31) and the ECO revision of run 33 meet
+  the limit. The latest commit's global-route repair takes every net within
+  10% of its limit; on run 32's global route (run 34) no pin is over in
+  either revision, not yet from a clean checkout.
+- **The own clock-path transition check in release 1.2** (`make
+  clock-slew`, the SDC's 78 ps at SS and 60 ps at TT and FF on every pin of
+  the tree; no register clock pin is among the misses): release 1.2 (run 31)
+  1, 5 and 4 pins over at SS, TT and FF in both revisions (80.3 ps at SS and
+  77.2 ps at TT in the base, 81.7 and 78.6 ps in the ECO revision), on three
+  repeaters that `repair_clock_nets` puts on the long wires from the clock's
+  root and delay line to the branch heads. From `1b32f11` on, the tree stage
+  repeats those wires alone, and the check passes in both revisions from a
+  clean checkout of `f909562` (run 33: no pin over, 54.1 ps at SS, 49.7 ps
+  at TT; ECO 64.5 and 49.7 ps). It is no longer in
+  [signoff/pending](signoff/pending), since it passes at the latest commit's
+  tree stage; it stays open for release 1.2 until a release is built with
+  that stage.
 - The core has no row in `runs/signoff.csv` until it is signed off, in
   either revision (`dep_core:record`, `dep_core_eco:record`).
 
@@ -187,7 +218,7 @@ records give the earlier runs.
 | Four-state reset simulation (Icarus), and the internal resets change only on their clock edges | `make xsim` | `make xsim-bad`, `make xsim-bad-reset` | pass on the RTL (CI) and on the final netlists of both revisions |
 | Scan shift through every chain | `make scan-shift LEVEL=...`, `make eco-scan-shift` | `make scan-shift-bad` (CI) | slice: 4 chains of 682 flops; core: 20 chains of 86 to 964 flops, in both revisions |
 | Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass: base func SS setup +5.87 ps, SS hold +23.45 ps, FF hold +4.68 ps, shift FF hold +4.68 ps; ECO +13.04, +23.46, +4.33, +4.33 ps |
-| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | core FAILS: 1 pin over 78 ps at SS (80.3 ps), 5 over 60 ps at TT (77.2 ps), 4 at FF; ECO 1 (81.7 ps), 5, 4; slice not applicable (its SDC sets no limit, see Known weaknesses) |
+| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | release 1.2: core FAILS: 1 pin over 78 ps at SS (80.3 ps), 5 over 60 ps at TT (77.2 ps), 4 at FF; ECO 1 (81.7 ps), 5, 4. Run 33 (`f909562`): pass in both revisions (54.1 ps at SS, 49.7 ps at TT; ECO 64.5 and 49.7 ps). Slice not applicable (its SDC sets no limit, see Known weaknesses) |
 | The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | pass: VDD 0.776%, VSS 0.797% (ECO 0.775%, 0.795%) on the bound with the gain-SRAM pins at 2.5 times the mean; it failed on the older grid (run 21: 1.454% and 2.075%) |
 | Utilization, outline, channels, pins, SRAM orientation | `make layout-check LEVEL=...` | `make layout-check-bad` | slice and core pass |
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
@@ -201,8 +232,12 @@ with the release bars and every check above on both, with a summary in
 [record](runs/024-clean-signoff-slice-trunk.rst): 22 of 26 steps pass; the
 four that fail are both cores' sign-offs (on the drop's `tool:` items and
 the records only) and both cores' clock-path slew checks, all on pending
-items. Earlier invocations from a clean checkout are runs 15, 21, 24, 27 and 29
-(records in [runs/index.rst](runs/index.rst)).
+items. Run 33 ([record](runs/026-clean-signoff-repeaters.rst), `f909562`,
+after release 1.2): 24 of 26 steps pass, every own check among them; the
+two that fail are both cores' sign-offs, the ECO core's on pending items
+only, the base core's also on data slew at FF. Earlier invocations from a
+clean checkout are runs 15, 21, 24, 27 and 29 (records in
+[runs/index.rst](runs/index.rst)).
 
 ## Known weaknesses
 
