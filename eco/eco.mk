@@ -57,7 +57,7 @@ $(ECO_CORE)/5_3_eco.odb: $(CORE)/6_final.odb eco/dep_core/io_eco.tcl eco/dep_cor
 $(ECO_CORE)/5_4_closure.odb: $(ECO_CORE)/5_3_eco.odb flow/lib/closure.tcl flow/lib/swap_masters.tcl $(ECO_CONSTRAINTS)
 	$(ANALYSIS) INPUT_DATABASE=$< SWAPS=$(ECO_CORE)/reports/closure_swaps.tsv ECO_DIR=$(ECO_CORE)/reports \
 	  SDC_FILE=$(ECO_SDC)/dep_core_func.sdc SLOW_LIB_FILES="$(ECO_SLOW_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)" \
-	  RCX_RULES=$(RCX_RULES) $(OPENROAD) flow/lib/closure.tcl > $(ECO_CORE)/logs/5_4_closure.log || \
+	  RCX_RULES=$(RCX_RULES) CLOSURE_CLOCK_FROZEN=1 $(OPENROAD) flow/lib/closure.tcl > $(ECO_CORE)/logs/5_4_closure.log || \
 	  { tail -5 $(ECO_CORE)/logs/5_4_closure.log; exit 1; }
 	@grep "^closure:" $(ECO_CORE)/logs/5_4_closure.log
 	INPUT_DATABASE=$< OUTPUT_DATABASE=$@ SWAPS=$(ECO_CORE)/reports/closure_swaps.tsv \

@@ -129,10 +129,27 @@ proc swap {inst lib_cell} {
   }
 }
 
+# True if the instance drives a clock net (a buffer, inverter or gate of
+# the clock tree)
+proc on_clock_tree {inst} {
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# With CLOSURE_CLOCK_FROZEN=1 (the ECO revision, whose clock tree is the
+# base's, frozen), no cell of the clock tree is swapped
+set clock_frozen [expr {[info exists ::env(CLOSURE_CLOCK_FROZEN)] && $::env(CLOSURE_CLOCK_FROZEN)}]
+
 # Pair each instance with its next flavour, where it has one
 proc candidates {insts direction} {
+  global clock_frozen
   set found {}
   foreach inst $insts {
+    if {$clock_frozen && [on_clock_tree $inst]} continue
     set lib_cell [flavour [get_property $inst ref_name] $direction]
     if {$lib_cell ne ""} {
       lappend found $inst $lib_cell
@@ -149,6 +166,9 @@ proc hold_state {} {
 }
 
 report_state before
+if {$clock_frozen} {
+  puts "closure: clock tree frozen, no clock cell is swapped"
+}
 set setup_before [ps [sta::worst_slack_scene $slow max]]
 set hold_before [lindex [hold_state] 0]
 
@@ -231,7 +251,8 @@ proc try_swap {inst lib_cell} {
 }
 
 # Slow down cells on the failing hold paths, one at a time. Where the data
-# cells are RVT already, the capture clock's last buffer is sped up instead.
+# cells are RVT already, the capture clock's last buffer is sped up instead,
+# unless the clock tree is frozen.
 # Clock buffers are never slowed, because an RVT clock buffer adds to the
 # clock slew at the typical corner. A swap is kept only if setup, slew and
 # hold elsewhere stay where they were.
