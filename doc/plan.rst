@@ -1477,6 +1477,16 @@ access point (DRT-1231) on a net that the ECO did not touch (a scan enable
 pin in run 24); that net's wires are then destroyed as well and the route
 runs again, up to three times, as in the routed hold stage.
 
+The routed closure stage and the routed hold stage then run on the ECO's
+database against its own constraints, as on the base, with one difference:
+the closure's swaps leave every cell that drives a clock net alone
+(``CLOSURE_CLOCK_FROZEN=1`` in ``eco/eco.mk``). The closure's hold round
+otherwise speeds up a capture clock's last buffer where no data cell on the
+path can be slowed, and in run 35 it changed one leaf buffer of the frozen
+tree from LVT to SLVT, which the ``[frozen]`` table fails (run records,
+Run 35). The hold that the swap would have given is then the routed hold
+stage's: one BUFx2 at a register's scan input in run 36.
+
 The specification allows the ECO to add, resize or move at most 5% of the
 top's standard cells (760 of 15,197) and 2% of each slice's. The slice is not
 touched. The ECO configurations ``signoff/dep_core_eco.toml`` and

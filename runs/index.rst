@@ -362,3 +362,23 @@ sign-off deck's judged markers.
      - 0, not run
      - not recorded
      - :doc:`027-grt-slew-margin`
+   * - 35
+     - slice and core, both revisions
+     - ``make signoff`` from a clean checkout at ``227a605`` (the global-route repair of every net within 10% of its slew limit): 2 of 26 steps fail; no data pin over its slew limit (290.2 ps worst at FF; run 33: 325.8 ps); the base core fails only its pending items and the two pending rows of run 33's data-slew miss, which now cover nothing; the ECO core fails ``[frozen]`` on one leaf buffer that the closure's hold round swapped to SLVT, besides its pending items
+     - +19.3, +15.19; ECO +11.44
+     - 0, 0
+     - +9.3, +3.18; ECO +3.08
+     - 0, 0
+     - 0, 0
+     - slice not recorded; core 2,372 (sign-off's cell area)
+     - :doc:`028-clean-signoff-grt-margin`
+   * - 36
+     - core, ECO revision
+     - ``make signoff`` at ``7487c1a`` (the closure leaves the frozen tree alone) on run 35's build, the ECO core built again from its closure stage: the ECO core fails only its pending items (drop ``tool:``, record); ``[frozen]`` passes; 1 hold buffer; the base core's electrical group passes with run 33's two pending rows removed
+     - +11.44
+     - 0
+     - +5.33
+     - 0
+     - 0, 0
+     - not recorded
+     - :doc:`029-eco-frozen-closure`
