@@ -5,15 +5,16 @@ Nagano-DEP integration
 core area is inset by 1.08 um on every side. Four copies of the hardened
 slice ``dep_slice`` stand in a row along the south edge. A 50 um strip along
 the north edge holds the top's logic and its two bad-map SRAMs, and a 15 um
-strip runs down the east edge. Release 1.2 (commit ``0876ef6``) holds the
+strip runs down the east edge. Release 1.3 (commit ``230d211``) holds the
 block routed to GDS with its hand-off views in both revisions, built and
-judged from a clean checkout in run 31 (run records, Run 31). It is not
+judged from a clean checkout in run 38 (run records, Run 38). It is not
 signed off, because its static drop is still open (a fault of the drop
 analysis; Nagano-DEP, What is closed and what is open). Every figure on this
-page is run 31's unless it names another run. Releases 1.0 (``9196e3e``, run
-27) and 1.1 (``cd4ef5e``, run 29) have the same pins, budgets and base
-abstract and older tree stages; release 1.0's ECO basis pins lie at
-y = 51.552 to 106.968 um, release 1.1's where release 1.2's do.
+page is run 38's unless it names another run. Releases 1.0 (``9196e3e``, run
+27), 1.1 (``cd4ef5e``, run 29) and 1.2 (``0876ef6``, run 31) have the same
+pins and budgets and older tree stages; release 1.0's ECO basis pins lie at
+y = 51.552 to 106.968 um, those of releases 1.1 and 1.2 where release 1.3's
+do.
 
 This page gives you what you need to place and time the block on the chip.
 The ports and protocols themselves are in :doc:`interface`.
@@ -37,10 +38,11 @@ Partitions and floorplan). Signals are routed on M1 to M7, and power is
 carried on M8 and M9. The abstract obstructs every layer from M1 to M9 over
 the whole outline, so no chip wire can cross the block.
 
-.. image:: images/dep_core_route_run29.png
+.. image:: images/dep_core_route_run35.png
    :width: 90%
 
-The picture is the routed core of run 31: the four slices at the south, the
+The picture is the routed base core of run 35, which run 38 built again to
+the same DEF, byte for byte: the four slices at the south, the
 bad-map SRAMs upright at the top of the north strip above the channels
 between slices 0 and 1 and between slices 2 and 3, and the east strip.
 
@@ -48,8 +50,8 @@ Pins
 ----
 
 Coordinates are in um from the block's lower-left corner and give the outer
-edges of the first and last pin shape in the abstract of run 29 (the
-base's abstract is run 27's, less its comment lines). Each bus is
+edges of the first and last pin shape in the abstracts of run 38 (base and
+ECO revision). Each bus is
 placed lowest bit first, south to north on the west and east edges and west
 to east on the north edge. The M4 pins are 0.24 x 0.024 um and the M5 pins
 0.024 x 0.24 um.
@@ -85,7 +87,7 @@ In the ECO revision the 176 basis pins move, in the same order and on M4, to
 the southern 45% of the east edge (below y = 108.97 um). Every other pin stays
 where it is.
 
-In the ECO revision of runs 29 and 31 the basis pins take y = 58.560 to 106.968 um
+In the ECO revision of runs 29, 31 and 38 the basis pins take y = 58.560 to 106.968 um
 in the same order, stream 0 lowest (stream 0 from 58.560 to 70.488, stream 1
 from 70.752 to 82.632, stream 2 from 82.896 to 94.824, stream 3 from 95.088
 to 106.968 um), 44 pins a stream on the M4 tracks, closer than the base's
@@ -105,7 +107,7 @@ Scan shift runs both clocks at 100 MHz. The register port crosses to ``clk``
 inside the block, so treat the two clocks as asynchronous.
 
 The views give the following clock insertion delays at the registers of run
-31. The insertion covers all 3,001 register clock pins of both clocks (2,912
+38. The insertion covers all 3,001 register clock pins of both clocks (2,912
 on ``clk``), so the low end of each spread is the ``reg_clk`` tree. The mean
 arrival is that of ``clk`` alone, midway between early and late, and it is the
 figure the port budgets count from.
@@ -113,17 +115,18 @@ figure the port budgets count from.
 =========  ===================  ==============  ============================  ============================
 Corner     Mean insertion (ps)  Spread (ps)     Mean arrival of ``clk`` (ps)  ECO: mean arrival, spread
 =========  ===================  ==============  ============================  ============================
-slow (SS)  459.3                132.9 to 491.7  437.6                         440.0 ps, 133.1 to 497.5 ps
-typ (TT)   350.1                105.2 to 383.1  333.9                         335.6 ps, 105.4 to 392.7 ps
-fast (FF)  290.1                89.7 to 326.4   277.0                         278.3 ps, 89.8 to 335.4 ps
+slow (SS)  522.1                159.5 to 555.0  497.1                         500.4 ps, 159.7 to 570.6 ps
+typ (TT)   395.8                123.1 to 429.3  377.4                         379.7 ps, 123.3 to 439.5 ps
+fast (FF)  325.3                103.0 to 359.3  310.8                         312.6 ps, 103.1 to 368.3 ps
 =========  ===================  ==============  ============================  ============================
 
 Balance the chip's registers that launch the samples and capture the basis
 words against the ``clk`` pin's arrival plus this mean. Any difference comes
 off the port budgets below. The core's own port registers stand within 10 um
-of their pins (3.4 um in run 10's check of the base), and their port skew is
-27.8 ps against 45 ps in the base and 36.4 ps in the ECO revision, whose
-moved registers hang on the frozen tree's east-strip leaves.
+of their pins (3.4 um in run 10's check of the base, 3.5 um in run 38's
+check of the ECO revision), and their port skew is 22.3 ps against 45 ps in
+the base and 32.7 ps in the ECO revision, whose moved registers hang on the
+frozen tree's east-strip leaves.
 
 Each clock pin drives one root buffer (``BUFx12f``) just inside the edge. The
 SDC drives ``clk`` and ``reg_clk``, like every input, from a
@@ -133,11 +136,11 @@ Clock-path transition). Your clock edge at the pin must be at least as sharp
 as that driver gives. The views were written without a driving cell, so they
 start from an ideal edge at the clock pin, and your driver's slew is not in
 their insertion. Inside the block every register clock pin is within
-31.6 ps at TT in the base and 34.1 ps in the ECO revision (60 ps allowed;
-release 1.0: 81 and 86 pins over). Three repeaters inside the tree, none of
-them a register clock pin, are still over the SDC's clock-path transition
-limit (up to 80.3 ps at SS and 77.2 ps at TT in the base, 81.7 and 78.6 ps
-in the ECO revision; Nagano-DEP, What is closed and what is open).
+33.0 ps at TT in the base and 48.4 ps in the ECO revision (60 ps allowed;
+release 1.0: 81 and 86 pins over), and every pin of the tree is within the
+SDC's clock-path transition limit (the project's own check: at most 54.6 ps
+at SS and 50.0 ps at TT in the base, 64.2 and 50.0 ps in the ECO revision).
+Release 1.2 had three repeaters over it (up to 80.3 ps at SS).
 
 Port budgets
 ------------
@@ -203,8 +206,8 @@ Power
 -----
 
 The supply pins are vertical M9 straps, 1.6 um wide, with a pitch of 20 um
-for each net and VDD and VSS 10 um apart. They run from y = 1.071 to
-240.849 um.
+for each net and VDD and VSS 10 um apart. They run to y = 240.849 um, the
+VDD straps from y = 1.071 um and the VSS straps from y = 0.930 um.
 
 ===  ======  ========================
 Net  Straps  x of the left edges (um)
@@ -223,18 +226,19 @@ grid drops before the pins comes on top.
 
 The specification allows a static drop of 2% per rail in total, of which
 1.4% is the core's grid and 0.6% lies inside a slice, with each SRAM counted
-at 3 mW. At the workload the block draws 176.9 mW at TT. The slices meet
-their 0.6% (0.40%, run 9).
+at 3 mW. At the workload the block draws 177.67 mW at TT (177.68 mW in
+the ECO revision). The slices meet
+their 0.6% (0.40%, run 38).
 
 The core's drop sign-off is open. The sign-off analysis attaches each slice's
 whole current at the middle of its M5 pin shapes, where the slice does not
 draw it, and gives 3.57% on VDD and 3.96% on VSS with the straps 10 um apart
 (runs 10 and 21) and 2.67% and 1.89% with the straps 5 um apart (runs 23,
-24, 27, 29 and 31). The project's own feed check stands in for it. On its conservative bound
-it gave 1.517% on VDD and 1.994% on VSS on run 10's older grid, over the
-1.4% share, and gives 0.776% and 0.797% (0.775% and 0.795% in the ECO
-revision) on the grid with the straps 5 um apart (run 27: 0.783% and
-0.949%). The reasons are given in
+24, 27, 29, 31 and 38). The project's own feed check stands in for it. On
+its conservative bound it gave 1.517% on VDD and 1.994% on VSS on run 10's
+older grid, over the 1.4% share, and gives 0.755% and 0.896% (0.754% and 0.894% in
+the ECO revision) on the grid with the straps 5 um apart (run 31: 0.776%
+and 0.797%; run 27: 0.783% and 0.949%). The reasons are given in
 Nagano-DEP, What is closed and what is open. Until the sign-off analysis
 passes, the core's share rests on the project's own check alone.
 
@@ -279,7 +283,7 @@ What the models leave out (plan, Timing views):
 - Each clocked output has a second clock-to-output arc at its earliest
   arrival, marked with ``sdf_cond "earliest"``, for hold. Your timer takes the
   later arc for setup. The arcs carry no derate, so your timer applies its
-  own. At SS the earliest arrival is up to 39.6 ps before the latest.
+  own. At SS the earliest arrival is up to 41.3 ps before the latest.
 - The SDC used for the views sets no driving cell, so every input, the clock
   pins included, sees an ideal edge, and each clock pin's load is one lumped
   capacitance.
@@ -295,7 +299,7 @@ The ECO revision is made by a scripted stage on the routed base core, and
 every figure of it comes from its own run.
 
 =============================  ========================  ======================================
-Item                           Base (run 31)             ECO (run 31)
+Item                           Base (run 38)             ECO (run 38)
 =============================  ========================  ======================================
 Basis pins                     middle of the east edge,  southern 45% of the east edge, same
                                y 76.080 to 166.104 um    order, on M4, y 58.560 to 106.968 um
@@ -303,8 +307,8 @@ Other pins                     as in Pins                unchanged
 Budgets in ``func``            samples 315 ps in,        samples 405 ps in,
                                basis 360 ps out          basis 450 ps out
 Other budgets, drivers, loads  as in Port budgets        unchanged
-Cells changed                  none                      543 of the top's 15,270 standard cells
-                                                         (3.56%) and none of a slice's,
+Cells changed                  none                      553 of the top's 15,359 standard cells
+                                                         (3.60%) and none of a slice's,
                                                          against 5% and 2%
 Clock tree                     built by the flow         frozen, and a new or moved register
                                                          joins an existing leaf
@@ -313,5 +317,5 @@ Signal wiring                  the base's route          every signal net routed
                                                          base's placement and global routes,
                                                          clock wires kept (since ``f43bc56``,
                                                          run 26)
-Slice                          run 9                     the base slice
+Slice                          built in run 38           the base slice
 =============================  ========================  ======================================

@@ -382,3 +382,13 @@ sign-off deck's judged markers.
      - 0, 0
      - not recorded
      - :doc:`029-eco-frozen-closure`
+   * - 38
+     - slice and core, both revisions
+     - ``make signoff`` from a clean checkout at ``230d211``, release 1.3 (the ECO's closure kept off the frozen tree): 2 of 26 steps fail, both cores' sign-offs, on their pending items alone (drop ``tool:``, record); both slices signed off; every own check passes in both revisions; slices and base core the same DEF as run 35, the ECO core the same as run 36
+     - +19.3, +15.19; ECO +11.44
+     - 0, 0
+     - +9.3, +3.18; ECO +5.33
+     - 0, 0
+     - 0, 0
+     - slice not recorded; core 2,372 (sign-off's cell area)
+     - :doc:`030-release-1.3`

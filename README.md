@@ -12,13 +12,17 @@ A stream carries at most one sample every second cycle, and each slice
 delivers a basis pair every fourth cycle, 28 cycles after its high-energy
 sample.
 
-![Routed core, run 35](doc/images/dep_core_route_run35.png)
+![Routed core, runs 35 and 38](doc/images/dep_core_route_run35.png)
 
-The picture is the routed base core of run 35 (`make signoff` from a clean
-checkout of `227a605`, in [runs/index.rst](runs/index.rst)): the four
-slices in a row along the south edge, the north strip with the top's logic
-and the two bad-map SRAMs, and the east strip with the basis port
-registers. The routed slice is in
+The picture is the routed base core of release 1.3: run 38 (`make signoff`
+from a clean checkout of `230d211`, in [runs/index.rst](runs/index.rst))
+built it to the same DEF, byte for byte, as run 35 at `227a605`, whose
+picture this is. It shows the four slices in a row along the south edge,
+the north strip with the top's logic and the two bad-map SRAMs, and the
+east strip with the basis port registers. The ECO revision of release 1.3
+is in
+[doc/images/dep_core_eco_route_run38.png](doc/images/dep_core_eco_route_run38.png)
+(run 38), the routed slice in
 [doc/images/dep_slice_route.png](doc/images/dep_slice_route.png) (run 9),
 the ECO revision of release 1.0 in
 [doc/images/dep_core_eco_route_run26.png](doc/images/dep_core_eco_route_run26.png)
@@ -43,101 +47,78 @@ specification's late change) moves them, in the same order, to the southern
 
 ## Status
 
-**Release 1.2 is commit `0876ef6`.** Run 31
-([record](runs/024-clean-signoff-slice-trunk.rst)) is `make signoff` from a
-clean checkout of that commit on 28 December 2026: it built both levels of
-both revisions to GDS with their hand-off views, ran the sign-off command
-with the release bars on all four level configurations, the ECO change
-budget and every own check, in 237 minutes. Its summary:
+**Release 1.3 is commit `230d211`.** Run 38
+([record](runs/030-release-1.3.rst)) is `make signoff` from a clean
+checkout of that commit on 29 December 2026: it built both levels of both
+revisions to GDS with their hand-off views, ran the sign-off command with
+the release bars on all four level configurations, the ECO change budget
+and every own check, in 217 minutes. Its summary:
 
 - The slice is **signed off** in both revisions: `SIGNOFF PASS dep_slice-base`
   (28 checks) and `SIGNOFF PASS dep_slice-eco` (29 checks, with a `[frozen]`
   table against the base slice that finds no change).
-- The core is **not signed off**, in either revision. Each core's sign-off
-  passes 28 groups (the base) or 29 (the ECO, with `[frozen]`), among them
-  timing, clocks, DRC and LVS, and fails only on its items in
-  [signoff/pending](signoff/pending): the static IR drop (a fault of the
-  command's analysis, `tool:`) and the record that waits on it.
-- Of the 26 steps of the invocation, 4 fail, all on pending items: both
-  cores' sign-offs and the own clock-path slew check of both revisions
-  (1, 5 and 4 pins over at SS, TT and FF in each).
+- The core is **not signed off**, in either revision. The base core's
+  sign-off passes 28 groups and the ECO core's 29 (with `[frozen]`), among
+  them timing, electrical, clocks, DRC and LVS; each fails only on its
+  items in [signoff/pending](signoff/pending): the static IR drop (a fault
+  of the command's analysis, `tool:`) and the record that waits on it.
+- Of the 26 steps of the invocation, 24 pass, every own check of both
+  revisions among them; the 2 that fail are the two cores' sign-offs, on
+  pending items only.
 
-Release 1.2 differs from release 1.1 (`cd4ef5e`, run 29,
-[record](runs/022-clean-signoff-leaf-buffers.rst)) by the core's tree stage
-of run 30 ([record](runs/023-slice-trunk.rst)): the slice trunk in legs of
-at most 40 um, a `BUFx12f` at each SRAM clock pin, gate clusters of at most
-6 gates over 30 um, and the tree builder's first buffer of each tree moved
-onto the way from its driver to its loads (plan, Slice trunk; Leaf buffers
-and slow clock nets). The own clock-path check's misses fall from 6, 23 and
-23 pins (base) and 11, 24 and 23 (ECO) to 1, 5 and 4 in both. Releases 1.0
-(`9196e3e`, run 27) and 1.1 stay as recorded.
-
-**After release 1.2.** Three commits change the flow, each for a miss
-that a run found:
+Release 1.3 differs from release 1.2 (`0876ef6`, run 31,
+[record](runs/024-clean-signoff-slice-trunk.rst)) by three changes of the
+flow, each for a miss that a run found:
 
 - `1b32f11` repeats the clock distribution's long wires in legs of at most
   50 um and moves each clock gate to its registers before the gates are
   clustered (plan, Structure; Target insertion), for the three repeaters
-  that release 1.2 leaves over the clock-path limit. Run 33
-  ([record](runs/026-clean-signoff-repeaters.rst), `make signoff` from a
-  clean checkout of `f909562`) passed the own clock-path check in both
-  revisions, but the base core then missed data slew at FF on 8 pins of the
-  reference log (325.8 ps against 320 ps).
+  that release 1.2 leaves over the clock-path limit (run 33,
+  [record](runs/026-clean-signoff-repeaters.rst)).
 - `227a605` repairs at global route every net within 10% of its slew limit,
-  not only those over it (plan, Hold repair; run 34,
-  [record](runs/027-grt-slew-margin.rst)). Run 35
-  ([record](runs/028-clean-signoff-grt-margin.rst)) is `make signoff` from a
-  clean checkout of it on 28 and 29 December 2026, 170 minutes: no data pin
-  is over its limit (290.2 ps worst at FF), both slices are signed off,
-  every own check passes in both revisions, and the base core fails only on
-  its pending items and on the two pending rows of run 33's miss, which no
-  longer cover anything. The ECO core failed the `[frozen]` clock tree: the
-  closure stage's hold round had swapped one leaf buffer of the frozen tree
-  from LVT to SLVT.
+  not only those over it (plan, Hold repair), since run 33 missed data slew
+  at FF on 8 pins of the reference log (325.8 ps against 320 ps; run 34,
+  [record](runs/027-grt-slew-margin.rst); run 35,
+  [record](runs/028-clean-signoff-grt-margin.rst)).
 - `7487c1a` keeps the ECO's closure off every cell that drives a clock net
-  (plan, I/O ECO). Run 36 ([record](runs/029-eco-frozen-closure.rst)) is
-  `make signoff` at that commit on run 35's build, with the ECO core built
-  again from its closure stage: the ECO core now fails only on its pending
-  items (the `tool:` drop and the record), with setup +11.44 ps and hold
-  +5.33 ps, and the base core's electrical group passes once run 33's rows
-  are removed from [signoff/pending](signoff/pending), as the commit that
-  records run 36 does.
+  (plan, I/O ECO), since run 35's ECO revision failed the `[frozen]` clock
+  tree on one leaf buffer that the closure's hold round had swapped to SLVT
+  (run 36, [record](runs/029-eco-frozen-closure.rst)).
 
-So the latest commit fails only on pending items in both revisions, on
-run 35's clean build of the slices and the base and run 36's ECO stage. No
-`make signoff` from a clean checkout has built it yet (about three hours
-here), so it is not named a release. Release 1.2 keeps the flow of
-`0876ef6`. The targets table below gives both: the latest figures (runs 35
-and 36) and release 1.2's where they differ.
+The own clock-path transition check, which release 1.2 missed on 1, 5 and
+4 pins at SS, TT and FF, passes in both revisions of release 1.3. Run 38's
+slices and base core are run 35's to the byte (the same DEF files), and its
+ECO revision run 36's (the same DEF). Releases 1.0 (`9196e3e`, run 27), 1.1
+(`cd4ef5e`, run 29) and 1.2 stay as recorded.
 
 An earlier state of this file named `29bed57` release 1.0 (runs 9 to 13). No
 `make signoff` from a clean checkout built it, and its core could not be
 rebuilt from its commit (run 15), so the name went to `9196e3e`; the records
 of runs 9 to 26 keep the old name where they use it.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 holds both revisions at both levels with their hand-off views:
+Release 1.3 holds both revisions at both levels with their hand-off views:
 routed database, GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF
 and SDC, built by `make` (base) and `make eco-core eco-slice eco-views`
 (ECO) and listed with the integration notes in
-[doc/integration.rst](doc/integration.rst). `make signoff` at `0876ef6`
-rebuilds all of it from a clean checkout and judges it (run 31, 237 minutes
-on 15 cores). The RTL is the one frozen at `da7e6f1`. Releases 1.0
-(`9196e3e`, run 27) and 1.1 (`cd4ef5e`, run 29) had the same RTL, grid and
-ECO stage, and earlier tree stages.
+[doc/integration.rst](doc/integration.rst). `make signoff` at `230d211`
+rebuilds all of it from a clean checkout and judges it (run 38, 217
+minutes on 15 cores). The RTL is the one frozen at `da7e6f1`. Releases 1.0
+(`9196e3e`, run 27), 1.1 (`cd4ef5e`, run 29) and 1.2 (`0876ef6`, run 31)
+had the same RTL, grid and ECO stage, and earlier tree stages, global-route
+repair and ECO closure.
 
 ## Targets and results
 
-Figures are the latest commit's: the base revision from run 35 (`make
-signoff` from a clean checkout of `227a605`) and the ECO revision from
-run 36 (`7487c1a`, the ECO stage built again on run 35's base), unless the
-row names another run. Release 1.2's figures (run 31) are in its
+Figures are release 1.3's, from run 38 (`make signoff` from a clean
+checkout of `230d211`), in both revisions, unless the row names another
+run. Release 1.2's figures (run 31) are in its
 [record](runs/024-clean-signoff-slice-trunk.rst), and the State column
 names them where they differ. Runs are listed in
 [runs/index.rst](runs/index.rst).
 
-| Target | Limit | Base (run 35) | ECO revision (run 36) | State |
+| Target | Limit | Base (run 38) | ECO revision (run 38) | State |
 |---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | 0.9009 ns (900 ps in the SDC) | slice +19.3 ps; core +15.19 ps (flat timing +15.19 ps) | +11.44 ps (flat +11.44 ps) | met (release 1.2: +5.87 ps, ECO +13.04 ps) |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | slice +9.3 ps at FF; core +3.18 ps at FF (flat +3.18 ps) | +5.33 ps at FF (flat +5.33 ps) | met (release 1.2: +4.69 ps, ECO +4.33 ps) |
@@ -150,8 +131,8 @@ names them where they differ. Runs are listed in
 | SLVT share | at most 25% of cells | 1.91% at most (slice 618 of 32,389) | 1.91% at most | met |
 | Static IR drop | 2% per rail (0.6% slice, 1.4% core) | slice 0.40%; core 2.666% VDD, 1.886% VSS by the analysis (`tool:`); own `ir-feed` check 0.755% / 0.896% | 2.666% / 1.886% (`tool:`); `ir-feed` 0.754% / 0.894% | slice met; core open (`tool:`; the own check that stands in passes) |
 | Clock-pin slew | 60 ps at TT | slice 22.7 ps; core 33.0 ps, 0 pins over | 48.4 ps, 0 pins over | met |
-| Clock-path transition (the SDC's limit, own check) | 78 ps at SS, 60 ps at TT and FF on every tree pin | core: 0 pins over (54.6 ps at SS, 50.0 at TT, 49.0 at FF) | 0 pins over (64.2, 50.0, 48.9 ps) | met at the latest commit; open in release 1.2 (run 31: 1, 5 and 4 pins over, 80.3 ps at SS) |
-| Data slew | 320 ps at every corner | met at both levels; core 290.2 ps at FF, 307.9 ps at SS | 315.6 ps at FF, 310.7 ps at SS | met (run 33 at `f909562` missed it at FF on 8 pins, 325.8 ps) |
+| Clock-path transition (the SDC's limit, own check) | 78 ps at SS, 60 ps at TT and FF on every tree pin | core: 0 pins over (54.6 ps at SS, 50.0 at TT, 49.0 at FF) | 0 pins over (64.2, 50.0, 48.9 ps) | met (release 1.2: 1, 5 and 4 pins over, 80.3 ps at SS) |
+| Data slew | 320 ps at every corner | met at both levels; core 290.2 ps at FF, 307.9 ps at SS | 315.6 ps at FF, 310.7 ps at SS | met (run 33 at `f909562`, after release 1.2, missed it at FF on 8 pins, 325.8 ps) |
 | Port skew | 5% of the period (45 ps) | slice 39.2 ps; core 22.3 ps | 32.7 ps | met |
 | Power (workload, TT) | for the drop analysis | slice 39.5 mW (30.6 in SRAMs); core 177.67 mW | 177.68 mW | |
 | Cells | slice 50,000, core 18,000 (twice the plan) | slice 27,204 synthesized (32,389 placed); core 11,537 synthesized (15,359 placed) | core 15,360 placed | met |
@@ -159,7 +140,7 @@ names them where they differ. Runs are listed in
 | ECO: basis pins | southern 45% of the east edge (below 108.97 um), same order | | 58.58 to 106.97 um, same order (`[frozen]` pin order kept) | met |
 | ECO: port budgets | 405 ps in, 450 ps out | | setup +11.44 ps, hold +5.33 ps with them | met |
 | ECO: cells added, resized or moved | 5% of the top's standard cells, 2% of each slice's | | core 553 of 15,359 (3.60%: 1 added, 22 resized, 530 moved); slice 0 of 32,389 | met |
-| ECO: clock tree frozen, latency unchanged | no tree change, new or moved flops on existing leaves | | `[frozen]` clock tree passes, the moved registers on existing east-strip leaves; latency 28 | met (run 35 failed it on one leaf buffer that the closure had swapped, fixed in `7487c1a`) |
+| ECO: clock tree frozen, latency unchanged | no tree change, new or moved flops on existing leaves | | `[frozen]` clock tree passes, the moved registers on existing east-strip leaves; latency 28 | met (run 35 at `227a605` failed it on one leaf buffer that the closure had swapped, fixed in `7487c1a`) |
 
 ## What is closed and what is open
 
@@ -176,11 +157,12 @@ reference entry of every stream is checked. The slice is signed off in both
 revisions. The core meets setup and hold at every corner in both modes and
 both revisions, in sign-off and in flat timing, with each slice's own reset
 register at its pins, a designed clock tree whose register clock pins meet
-the 60 ps clock-pin slew (releases 1.1 and 1.2), a power grid whose stacks keep
+the 60 ps clock-pin slew (releases 1.1 to 1.3) and whose tree pins all
+meet the SDC's clock-path transition limit (release 1.3), a power grid whose stacks keep
 within the width and enclosure rules (the deck's DRC passes), the routed
 closure and hold stages, and the I/O ECO as a scripted stage whose route
 converges on the new grid. The hand-off views of both revisions build from a
-clean checkout (runs 27, 29, 31, 33 and 35).
+clean checkout (runs 27, 29, 31, 33, 35 and 38).
 
 Open, in [signoff/pending](signoff/pending) with its figure unless said
 otherwise:
@@ -189,21 +171,18 @@ otherwise:
   each slice's whole current at one node in the middle of each of its M5 pin
   shapes, so the current runs along 0.12 um pins that the real slice feeds
   along their whole length: 2.666% on VDD and 1.886% on VSS on the grid of
-  `92e298f` (runs 23, 24, 26 to 29, 31, 33, 35 and 36; 3.57% and 3.96% on
-  the older grid of runs 10 to 21), plan, Power grid, with the hand
-  estimate. It stood again with signoff 1.6d in runs 29, 31, 33, 35 and 36.
+  `92e298f` (runs 23, 24, 26 to 29, 31, 33, 35, 36 and 38; 3.57% and 3.96%
+  on the older grid of runs 10 to 21), plan, Power grid, with the hand
+  estimate. It stood again with signoff 1.6d in runs 29, 31, 33, 35, 36 and
+  38 (release 1.3).
   The own check `make ir-feed` stands in: it takes the stacks on every
   slice pin from the layout and the resistances and power from the
   analysis's own files, and adds the analysis's worst drop over the core's
-  own cells; it passes in both revisions of release 1.2 (run 31: 0.776% and
-  0.797%; ECO 0.775% and 0.795%) and of the latest commit (run 35: 0.755%
-  and 0.896%; ECO, run 36: 0.754% and 0.894%).
+  own cells; it passes in both revisions of release 1.3 (run 38: 0.755%
+  and 0.896%; ECO 0.754% and 0.894%) and of release 1.2 (run 31: 0.776% and 0.797%;
+  ECO 0.775% and 0.795%).
 - The core has no row in `runs/signoff.csv` until it is signed off, in
   either revision (`dep_core:record`, `dep_core_eco:record`).
-- **No `make signoff` from a clean checkout of the latest commit yet** (not
-  a pending row: a run still to make). Its base revision is run 35's clean
-  build of `227a605`, and its ECO revision run 36's stage on it; the next
-  clean invocation decides whether it becomes release 1.3.
 - **The own clock-path transition check in release 1.2** (`make
   clock-slew`, the SDC's 78 ps at SS and 60 ps at TT and FF on every pin of
   the tree; no register clock pin is among the misses): release 1.2 (run 31)
@@ -211,13 +190,12 @@ otherwise:
   SS and 77.2 ps at TT in the base, 81.7 and 78.6 ps in the ECO revision),
   on three repeaters that `repair_clock_nets` puts on the long wires from
   the clock's root and delay line to the branch heads. From `1b32f11` on,
-  the tree stage repeats those wires alone, and the check passes in both
-  revisions from a clean checkout (run 33, and run 35: no pin over, 54.6 ps
-  at SS, 50.0 ps at TT; ECO, run 36: 64.2 and 50.0 ps). It is not in
-  [signoff/pending](signoff/pending), since it passes at the latest commit;
-  it stays open for release 1.2.
+  the tree stage repeats those wires alone, and release 1.3 passes the check
+  in both revisions (run 38: no pin over, 54.6 ps at SS, 50.0 ps at TT; ECO
+  64.2 and 50.0 ps). It is not in [signoff/pending](signoff/pending), since release 1.3
+  passes it; it stays open for release 1.2 alone.
 - The ECO revision's worst data pin has 4.4 ps left against the 320 ps limit
-  at FF (315.6 ps, run 36), since the ECO routes every signal net again
+  at FF (315.6 ps, run 38), since the ECO routes every signal net again
   without the base's global-route slew repair (base: 290.2 ps on the same
   net).
 
@@ -225,42 +203,39 @@ otherwise:
 
 The sign-off command covers function, timing, layout, power and the decks.
 These scripts cover the rest, and each is seen to fail on a bad input.
-Results are the latest commit's (run 35 for the base revision, run 36 for
-the ECO revision) unless the row says otherwise; the records give the
-earlier runs, release 1.2's in run 31's.
+Results are release 1.3's (run 38, `make signoff` from a clean checkout of
+`230d211`, both revisions) unless the row says otherwise; the records give
+the earlier runs, release 1.2's in run 31's.
 
 | Check | Command | Bad input | Result |
 |---|---|---|---|
 | Four-state reset simulation (Icarus), and the internal resets change only on their clock edges | `make xsim` | `make xsim-bad`, `make xsim-bad-reset` | pass on the RTL (CI) and on the final netlists of both revisions |
 | Scan shift through every chain | `make scan-shift LEVEL=...`, `make eco-scan-shift` | `make scan-shift-bad` (CI) | slice: 4 chains of 682 flops; core: 20 chains of 86 to 964 flops, in both revisions |
 | Flat timing of the core with every slice's netlist and SPEF | `make flat-timing`, `make eco-flat-timing` | `make flat-timing-bad` | pass: base func SS setup +15.19 ps, SS hold +25.12 ps, FF hold +3.18 ps, shift FF hold +3.18 ps; ECO +11.44, +24.17, +5.33, +5.33 ps (release 1.2 passed too: +5.87 ps setup, +4.68 ps hold) |
-| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | pass in both revisions (54.6 ps at SS, 50.0 ps at TT, 49.0 ps at FF; ECO 64.2, 50.0 and 48.9 ps); passed in run 33 too. Release 1.2 FAILS: 1 pin over 78 ps at SS (80.3 ps), 5 over 60 ps at TT (77.2 ps), 4 at FF; ECO 1 (81.7 ps), 5, 4. Slice not applicable (its SDC sets no limit, see Known weaknesses) |
-| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | pass: VDD 0.755%, VSS 0.896% (ECO 0.754%, 0.894%; release 1.2 0.776% and 0.797%) on the bound with the gain-SRAM pins at 2.5 times the mean; it failed on the older grid (run 21: 1.454% and 2.075%) |
+| Clock-path slew against the SDC's `set_max_transition -clock_path` | `make clock-slew LEVEL=...` | `make clock-slew-bad` | pass in both revisions (54.6 ps at SS, 50.0 ps at TT, 49.0 ps at FF; ECO 64.2, 50.0 and 48.9 ps); passed in runs 33, 35 and 36 too. Release 1.2 FAILS: 1 pin over 78 ps at SS (80.3 ps), 5 over 60 ps at TT (77.2 ps), 4 at FF; ECO 1 (81.7 ps), 5, 4. Slice not applicable (its SDC sets no limit, see Known weaknesses) |
+| The slices' feed through the core's grid, standing in for the IR analysis | `make ir-feed` | `make ir-feed-bad` | pass: VDD 0.755%, VSS 0.896% (ECO 0.754% and 0.894%; release 1.2 0.776% and 0.797%) on the bound with the gain-SRAM pins at 2.5 times the mean; it failed on the older grid (run 21: 1.454% and 2.075%) |
 | Utilization, outline, channels, pins, SRAM orientation | `make layout-check LEVEL=...` | `make layout-check-bad` | slice and core pass |
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
 | SLVT share | `make vt-share ODB=...` | `make vt-share-bad` (CI) | 1.91% at most, both revisions |
-| Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | pass: every ECO port register within 10 um of its pin; base on run 10 (farthest of 276 at 3.4 um) |
-| ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | pass: core 3.60% (553 of 15,359), slice 0%; release 1.2 3.56% |
+| Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | pass: every ECO port register within 10 um of its pin (farthest of 276 at 3.5 um); base on run 10 (farthest of 276 at 3.4 um) |
+| ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | pass: core 3.60% (553 of 15,359: 1 added, 22 resized, 530 moved), slice 0%; release 1.2 3.56% |
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
 with the release bars and every check above on both, with a summary in
-`build/checks/signoff/summary.txt`. Run 31's summary is in its
-[record](runs/024-clean-signoff-slice-trunk.rst): 22 of 26 steps pass; the
-four that fail are both cores' sign-offs (on the drop's `tool:` items and
-the records only) and both cores' clock-path slew checks, all on pending
-items. Run 33 ([record](runs/026-clean-signoff-repeaters.rst), `f909562`,
-after release 1.2): 24 of 26 steps pass, every own check among them; the
-two that fail are both cores' sign-offs, the ECO core's on pending items
-only, the base core's also on data slew at FF. Run 35
-([record](runs/028-clean-signoff-grt-margin.rst), `227a605`): 24 of 26
-steps pass, every own check among them; the base core's sign-off fails on
-pending items and on two pending rows that cover nothing any more, the ECO
-core's also on its `[frozen]` clock tree. Run 36
-([record](runs/029-eco-frozen-closure.rst), `7487c1a` on run 35's build):
-24 of 26 steps pass; both cores' sign-offs fail on pending items only, the
-base core's also on those two rows, which the commit that records it
-removes. Earlier invocations from a clean checkout are runs 15, 21, 24, 27
-and 29 (records in [runs/index.rst](runs/index.rst)).
+`build/checks/signoff/summary.txt`. Release 1.3's, run 38's, is in its
+[record](runs/030-release-1.3.rst): 24 of 26 steps pass, every own check of
+both revisions among them; the two that fail are both cores' sign-offs, on
+the drop's `tool:` items and the records only. Run 31's (release 1.2,
+[record](runs/024-clean-signoff-slice-trunk.rst)): 22 of 26 steps pass;
+both cores' sign-offs failed on pending items and both cores' clock-path
+slew checks failed. Between the two releases, runs 33
+([record](runs/026-clean-signoff-repeaters.rst), `f909562`) and 35
+([record](runs/028-clean-signoff-grt-margin.rst), `227a605`) passed 24 of
+26 steps with every own check, their core sign-offs failing also on data
+slew at FF (run 33) and on the ECO's `[frozen]` clock tree (run 35); run 36
+([record](runs/029-eco-frozen-closure.rst)) built the fix of the latter on
+run 35's build. Earlier invocations from a clean checkout are runs 15, 21,
+24, 27 and 29 (records in [runs/index.rst](runs/index.rst)).
 
 ## Known weaknesses
 
