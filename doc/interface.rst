@@ -203,18 +203,23 @@ The port is a four-phase request and acknowledge interface on ``reg_clk``.
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host lowers ``reg_req``.
 4. The core lowers ``reg_ack``. The host may raise ``reg_req`` for the next
-   access in the cycle after it sees ``reg_ack`` low.
+   access right after the ``reg_clk`` edge at which it first samples
+   ``reg_ack`` low.
 
 Every access is acknowledged, including one to an unmapped address: such a
 write has no effect and such a read returns zero. Writes to the read-only
 registers (``SLICE_STATUS``, ``VIEW_COUNT``, ``ID``) have no effect. At 50 MHz
-``reg_ack`` rises in the fourth ``reg_clk`` cycle after ``reg_req``, and a whole
-access takes about six ``reg_clk`` cycles. ``reg_rdata`` is valid while
-``reg_ack`` is high after a read. After a write it still shows the data of the
-last read, or is unknown if there was no read since power-up, and it is zero
-while the port is in reset (see Resets). The request crosses to ``clk`` by a
+``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the one that
+launches ``reg_req``, and a whole access takes about six ``reg_clk`` cycles. ``reg_rdata`` is valid while
+``reg_ack`` is high after a read. After a write, ``reg_rdata`` shows the data of
+the last read that the ``clk`` domain performed, which may be a read that
+``reg_rst_n`` abandoned, or is unknown if there was none since power-up. It is
+zero while the port is in reset (see Resets). The request crosses to ``clk`` by a
 level handshake, so an access is done in the ``clk`` domain exactly once per request, and its
-acknowledgement comes back only after it has been done.
+acknowledgement comes back only after it has been done. ``reg_clk`` may stop
+while ``reg_req`` and ``reg_ack`` are low. These figures, and the promises that
+rest on the acknowledgement's delay, hold with ``clk`` at 1.11 GHz and
+``reg_clk`` at 50 MHz.
 
 Register map
 ------------
@@ -275,7 +280,8 @@ zero and are ignored on a write.
    * - 0xA004 + k
      - ``VIEW_COUNT[k]``
      - read
-     - Bits 15:0: view pairs that stream k has completed since ``RUN`` rose
+     - Bits 15:0: view pairs that stream k has completed since ``RUN`` rose,
+       counted at the end of the cycle that accepts the view pair's last sample
    * - 0xA00F
      - ``ID``
      - read
@@ -315,14 +321,16 @@ received:
 - ``rst_n`` empties the staging. If a word was partly staged when the reset came,
   its remaining parts are staged after the reset without the lost ones, so the
   word is never written. The next part for another word then sets
-  ``STAGE_ERROR``.
+  ``STAGE_ERROR``. After such a reset, write one part of another word before
+  you load the word again, and clear ``STAGE_ERROR`` when the load is done.
 
 A read returns the part from the SRAM. It does not look at or change the
 staging, so a part that is staged but not yet written reads as the old
 contents.
 
 Writing 1 to a ``STATUS`` bit other than ``ACCEPTING`` clears it. A bit that
-is set again in the same cycle as its clear stays set.
+is set again in the same cycle as its clear stays set. A dropped sample sets
+its ``STATUS`` bits at the end of its own cycle.
 
 Maps during processing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -412,8 +420,8 @@ an edge. In test mode the synchronizers are
 bypassed and the logic takes the pin's level at each edge.
 
 The outputs of a domain therefore clear at edge 3 or 4 after its pin falls.
-Until then ``basis<k>_valid`` can still deliver words, and ``reg_ack`` and
-``reg_rdata`` keep their values.
+Until then ``basis<k>_valid`` can still deliver words, ``reg_ack`` can still
+fall, and ``reg_rdata`` keeps its value.
 
 .. list-table::
    :header-rows: 1
@@ -448,16 +456,14 @@ Reset of one domain alone:
   finished when the reset takes effect is held, not acknowledged, until the
   core leaves reset, and is then done once on the reset state. An access that
   was done but whose acknowledgement had not yet crossed is acknowledged
-  normally. A slice map part is an exception: if the reset takes effect in the
-  two cycles between the slice's staging (or SRAM write) and the top's
-  registering of the slice's acknowledgement, the part is staged again after
-  the reset. If that part had completed a word, the word is in the SRAM and the
-  lone part in the staging sets ``STAGE_ERROR`` when a part for another word
-  follows.
+  normally. A map write stored in its SRAM or staging is done, also when the
+  slice stores it after the top's reset has taken effect.
 - ``reg_rst_n`` alone: ``reg_ack`` falls when the port's reset takes effect,
   and any access in flight is abandoned on the ``reg_clk`` side. If it had
   already been done in the ``clk`` domain it stays done. The ``clk`` domain,
-  the data path and ``RUN`` are not affected.
+  the data path and ``RUN`` are not affected. Lower ``reg_req`` when
+  ``reg_rst_n`` falls. A request still high when the port leaves reset is a
+  new access.
 
 No port accepts a transfer while the logic behind it is in reset. The host may
 raise ``reg_req`` in the first ``reg_clk`` cycle after a reset pin rises, and

@@ -523,7 +523,13 @@ The shortest resets that work follow from these cases.
 
 The register crossing adds nothing. Its request and acknowledge are levels, the
 ``clk`` side keeps its acknowledge through its reset while the request is up,
-and a ``reg_rst_n`` of even two ``reg_clk`` edges holds the request low far
+and it also takes there the acknowledgement of a map write that is stored at
+the edge at which its reset takes effect (a bad-map row) or by a slice in the
+two edges after it. The slices are reset two edges after the top, so a slice
+may still store a part whose ``map_req`` was up; it stores none at the edge at
+which its own reset takes effect, which clears its ``map_ack``. Every map part
+is therefore done exactly once, acknowledged, or held and done after the
+reset. A ``reg_rst_n`` of even two ``reg_clk`` edges holds the request low far
 longer than the two ``clk`` edges that its synchronizer needs. The interface's
 16 ``clk`` cycles and 4 ``reg_clk`` cycles therefore hold with margin and are
 kept.

@@ -364,19 +364,35 @@ class Case:
               stop=False, staged=False):
         """Reset at every offset of a transfer of A, then read B in the first cycle after the reset.
 
-        A staged sweep writes three parts of a gain word and then its last part as A, and leaves the word
-        holding parts hash32(restore + j), whether A landed or not.
+        A staged sweep writes every part of a map word (gain, coefficient or bad map) but the last, then its last
+        part as A. It reads the word back, which must hold the new or the old parts as a whole, and writes a part of
+        the next word of the map: the staging's STATUS bit must then be set exactly when the word was not stored.
+        It leaves the word holding parts hash32(restore + j) and the next word hash32(restore + 0x10 + j), whether
+        A landed or not.
         """
         b_expect = self.core.read(b_address)
         if staged:
-            word_address = a_address & ~3
             local = a_address % m.SLICE_STRIDE
-            if core or a_address % 4 != 3 or a_address >= 4 * m.SLICE_STRIDE or local >= m.COEF:
-                raise ScenarioError("a staged sweep writes the last part of a gain word under reg_rst_n")
-            if (b_address & ~3) == word_address:
-                raise ScenarioError("the second read must not be of the swept word")
-            for j in range(4):
+            if m.BAD_LOW <= a_address < m.BAD_HIGH + 0x200:
+                parts, area = 8, 0x200
+            elif a_address < 4 * m.SLICE_STRIDE and local < m.COEF:
+                parts, area = 4, 0x800
+            elif a_address < 4 * m.SLICE_STRIDE and m.COEF <= local < m.COEF + 0x200:
+                parts, area = 8, 0x200
+            else:
+                raise ScenarioError("a staged sweep writes the last part of a map word")
+            if a_address % parts != parts - 1:
+                raise ScenarioError("a staged sweep writes the last part of a map word")
+            word_address = a_address - (parts - 1)
+            other_address = word_address + parts
+            if other_address // area != word_address // area:
+                raise ScenarioError("the staged word must not be the last of its map")
+            if b_address // parts in (word_address // parts, other_address // parts):
+                raise ScenarioError("the second read must not be of the swept word or the next one")
+            for j in range(parts):
                 self.write(word_address + j, m.hash32(restore + j))
+            for j in range(parts):
+                self.write(other_address + j, m.hash32(restore + 0x10 + j))
             a_write = True
         elif a_write:
             if not (m.REF_BASE <= a_address < m.REF_BASE + 32):
@@ -1068,6 +1084,22 @@ def sweep_core():
     case.write(m.CTRL, 1)
     case.mark("write swept")
     case.sweep(True, False, ref_address(5, 1), 0x5A5A5, gain_address(3, 1, 200, 2), a_write=True, step=2)
+    case.read(m.CTRL)
+    case.read(m.STATUS)
+    # The last part of a bad-map row, a gain word and a coefficient word under a core reset in every cycle of its
+    # transfer and past its acknowledgement: each part is done exactly once, so the word is stored with the
+    # staging left empty, or not stored with the part left staged
+    case.regclk(0.9)
+    case.mark("bad parts")
+    case.sweep(True, False, bad_address(0, 5, 7), 0x5EED0001, bad_address(1, 33, 2), staged=True, restore=0x0BAD0000,
+               last=32)
+    case.mark("gain parts")
+    case.sweep(True, False, gain_address(3, 0, 301, 3), 0x5EED0002, gain_address(3, 1, 200, 1), staged=True,
+               restore=0x6A1D0000, last=32)
+    case.mark("coef parts")
+    case.sweep(True, False, coef_address(2, 5, 7), 0x5EED0003, coef_address(2, 11, 0), staged=True,
+               restore=0xC0EF0000, last=32)
+    case.regclk()
     case.read(m.CTRL)
     case.read(m.STATUS)
     latency_words(case, rng, 1040)

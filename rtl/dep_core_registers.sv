@@ -78,6 +78,9 @@ module dep_core_registers (
   logic [3:0]    start_error;
   logic [3:0]    rate_error;
   logic          bad_error;
+  logic          in_reset;
+  logic          slice_write_pending;
+  logic          map_write_done;
 
   dep_sync u_request_sync (
     .clk (clk),
@@ -152,11 +155,29 @@ module dep_core_registers (
     end
   end
 
+  // The slices leave their map ports running for two edges after this
+  // logic is reset. Note a slice map write whose map_req was up when the
+  // reset took effect, since the slice may still store it.
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+    if (rst_n) begin
+      slice_write_pending <= 1'b0;
+    end
+    else if (!in_reset) begin
+      slice_write_pending <= state == STATE_SLICE && access_write && map_req[slice_index];
+    end
+  end
+
+  // A map write stored in the cycle at whose end the reset takes effect, or
+  // by a slice after it, is done: it must be acknowledged, not done again
+  assign map_write_done = access_write && ((state == STATE_BAD && bad_done) || slice_done
+                                           || (slice_write_pending && map_ack[slice_index]));
+
   // Keep an acknowledge through reset while the request is still up, so
   // that an access done before the reset is not done a second time
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge <= acknowledge && request_synced;
+      acknowledge <= (acknowledge || (map_write_done && !abandoned)) && request_synced;
     end
     else if (finish) begin
       acknowledge <= request_synced && !abandoned;

@@ -103,16 +103,17 @@ module dep_slice_map (
     assign gain_refetch[i] = gain_grant[i] & map_write & (gain_word_address == held_address[i % 2]);
   end
 
-  // Drive the SRAMs
+  // Drive the SRAMs. No write is stored at the edge at which the slice's
+  // reset takes effect, since that edge clears map_ack before the top sees it.
   for (genvar i = 0; i < 4; i++) begin : g_gain_port
     assign gain_ce[i] = gain_fetch[i] | gain_grant[i];
-    assign gain_we[i] = gain_grant[i] & map_write;
+    assign gain_we[i] = gain_grant[i] & map_write & rst_n;
     assign gain_addr[i] = gain_fetch[i] ? held_address[i % 2] : gain_word_address;
   end
 
   assign gain_wdata = word_data[127:0];
   assign coef_ce = coef_read | coef_grant;
-  assign coef_we = coef_grant & map_write;
+  assign coef_we = coef_grant & map_write & rst_n;
   assign coef_addr = coef_read ? coef_address : map_address[8:3];
   assign coef_wdata = word_data;
 

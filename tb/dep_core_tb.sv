@@ -844,9 +844,14 @@ module dep_core_tb;
     logic stop;
     logic staged;
     logic [15:0] word_address;
-    logic [31:0] fresh [4];
-    logic [31:0] kept [4];
+    logic [15:0] other_address;
+    logic [31:0] fresh [8];
+    logic [31:0] kept [8];
+    logic [31:0] other [8];
+    logic [31:0] stage_bit;
     logic [31:0] last_part;
+    logic landed;
+    int parts;
     logic [15:0] a_address;
     logic [15:0] b_address;
     logic [31:0] a_value;
@@ -876,16 +881,22 @@ module dep_core_tb;
       last = int'(host_cycles) + 4;
       $display("sweep: a transfer takes %0d clk cycles", host_cycles);
     end
-    word_address = {a_address[15:2], 2'b00};
-    for (int j = 0; j < 4; j++) kept[j] = hash32(restore + j);
+    // a staged sweep writes a gain word (4 parts), a coefficient word or a bad-map row (8 parts); the word after it
+    // in the same map probes the staging, and the STATUS bit of that staging tells whether the part was left there
+    parts = (!a_address[15] && !a_address[12]) ? 4 : 8;
+    word_address = a_address & ~16'(parts - 1);
+    other_address = word_address + 16'(parts);
+    stage_bit = a_address[15] ? 32'h10 : (32'h1 << a_address[14:13]);
+    for (int j = 0; j < parts; j++) kept[j] = hash32(restore + j);
+    for (int j = 0; j < parts; j++) other[j] = hash32(restore + 32'h10 + j);
     for (int offset = first; offset <= last; offset += step) begin
       value = a_write ? (a_value ^ offset) : a_value;
 
-      // a staged write: three parts of a gain word go in first, and the swept write is the last part
+      // a staged write: every part of a word but the last goes in first, and the swept write is the last part
       if (staged) begin
-        for (int j = 0; j < 4; j++) fresh[j] = hash32(a_value + 32'h100 * offset + j);
-        for (int j = 0; j < 3; j++) write_register(word_address + j[15:0], fresh[j]);
-        value = fresh[3];
+        for (int j = 0; j < parts; j++) fresh[j] = hash32(a_value + 32'h100 * offset + j);
+        for (int j = 0; j < parts - 1; j++) write_register(word_address + j[15:0], fresh[j]);
+        value = fresh[parts - 1];
       end
       fork
         host_access(a_write, a_address, value, a_value, 32'hFFFF_FFFF, 1'b0, '0, 1'b0);
@@ -893,16 +904,28 @@ module dep_core_tb;
           wait (host_state == HOST_REQUEST);
           start = cycle;
           wait (cycle >= start + offset);
-          apply_reset(core, register_port, 16, 4, (offset % 4) * int'(clk_period * 250.0), stop, 1'b0);
+          // a staged sweep keeps the pin's fall within the half period after the falling edge, so that each
+          // offset moves the edge at which the reset takes effect by one cycle
+          apply_reset(core, register_port, 16, 4, (offset % 4) * int'(clk_period * (staged ? 100.0 : 250.0)), stop,
+                      1'b0);
         end
       join
       read_register(b_address, b_expect);
       if (staged) begin
-        host_access(1'b0, word_address + 16'd3, '0, fresh[3], 32'hFFFF_FFFF, 1'b1, kept[3], 1'b0);
+        // the word holds the new parts or the old ones, as a whole
+        host_access(1'b0, word_address + 16'(parts - 1), '0, fresh[parts - 1], 32'hFFFF_FFFF, 1'b1, kept[parts - 1], 1'b0);
         last_part = host_rdata;
-        for (int j = 0; j < 3; j++) read_register(word_address + j[15:0], last_part == fresh[3] ? fresh[j] : kept[j]);
-        for (int j = 0; j < 4; j++) write_register(word_address + j[15:0], kept[j]);
-        read_register({a_address[15:13], 13'h1FFF}, 32'd0);
+        landed = last_part == fresh[parts - 1];
+        for (int j = 0; j < parts - 1; j++) read_register(word_address + j[15:0], landed ? fresh[j] : kept[j]);
+        // the last part was done exactly once: a stored word left the staging empty, so a part of another word
+        // sets no STAGE_ERROR; a word not stored left its last part (or its other parts) staged, and the part does
+        write_register(other_address, other[0]);
+        host_access(1'b0, 16'hA001, '0, landed ? 32'd0 : stage_bit, stage_bit, 1'b0, '0, 1'b0);
+        for (int j = 1; j < parts; j++) write_register(other_address + j[15:0], other[j]);
+        write_register(16'hA001, stage_bit);
+        for (int j = 0; j < parts; j++) write_register(word_address + j[15:0], kept[j]);
+        for (int j = 0; j < parts; j++) read_register(other_address + j[15:0], other[j]);
+        host_access(1'b0, 16'hA001, '0, 32'd0, stage_bit, 1'b0, '0, 1'b0);
       end else if (a_write) begin
         host_access(1'b0, a_address, '0, value, 32'hFFFF_FFFF, 1'b1, core ? 32'd0 : restore, 1'b0);
         if (!core) write_register(a_address, restore);

@@ -268,8 +268,6 @@ run 35's build. Earlier invocations from a clean checkout are runs 15, 21,
 - The slice's timing view starts from an ideal clock edge, so a slice clock pin
   with a slow edge looks better through the view than it is (17 ps at 225 ps
   of slew). Flat timing is the check of that.
-- A slice map part is staged twice when `rst_n` comes in the two cycles before
-  the top registers the slice's acknowledgement (see the interface, Resets).
 - Samples sent together with the write of `RUN` may or may not fall in the
   start-up window, so the bench does not judge `START_ERROR` for them.
 - The bench's reset times stay at least 5% of a period away from the clock
