@@ -146,3 +146,29 @@ eco-clock-slew:
 	$(MAKE) --no-print-directory clock-slew LEVEL=dep_core $(ECO_CHECKS) \
 	  CLOCK_SLEW="$(PYTHON) scripts/clock_slew.py --slice-views $(ECO_SLICE)/views --jobs $(CHECK_THREADS) \
 	  --sdc func=$(ECO_SDC)/dep_core_func.sdc --sdc shift=$(ECO_SDC)/dep_core_shift.sdc"
+
+# The ECO keeps the base's clock tree: every tree cell keeps its cell, place,
+# orientation and driver, exempted leaves included, and only the leaves that
+# signoff/dep_core_eco.toml's [frozen] except list names change their loads
+# (scripts/clock_tree.py). The sign-off command's [frozen] clock_tree takes an
+# excepted leaf out of its comparison whole; this check keeps its cell and
+# place in.
+.PHONY: eco-clock-tree eco-clock-tree-bad
+eco-clock-tree: scripts/clock_tree.tcl scripts/clock_tree.py signoff/dep_core_eco.toml
+	@mkdir -p $(ECO)/checks
+	DATABASE=$(CORE)/6_final.odb OUTPUT=$(ECO)/checks/clock_tree_base.txt $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	DATABASE=$(ECO_CORE)/6_final.odb OUTPUT=$(ECO)/checks/clock_tree_eco.txt $(CHECK_OPENROAD) scripts/clock_tree.tcl
+	$(PYTHON) scripts/clock_tree.py $(ECO)/checks/clock_tree_base.txt $(ECO)/checks/clock_tree_eco.txt \
+	  signoff/dep_core_eco.toml
+
+# The check must fail an excepted leaf whose cell was swapped
+eco-clock-tree-bad: scripts/clock_tree.py tests/cases/clock_tree_base.txt tests/cases/clock_tree_eco_swapped.txt \
+  tests/cases/clock_tree_except.toml
+	@mkdir -p $(ECO)
+	@if $(PYTHON) scripts/clock_tree.py tests/cases/clock_tree_base.txt tests/cases/clock_tree_eco_swapped.txt \
+	    tests/cases/clock_tree_except.toml > $(ECO)/clock_tree_bad.log 2>&1; then \
+	  cat $(ECO)/clock_tree_bad.log; echo "eco-clock-tree-bad: the check passed a swapped leaf"; exit 1; fi
+	@cat $(ECO)/clock_tree_bad.log
+	@grep -q "^  clkbuf_leaf_2_clock_region_east_out was BUFx12f_ASAP7_75t_L .* is BUFx12f_ASAP7_75t_SL" \
+	  $(ECO)/clock_tree_bad.log || { echo "eco-clock-tree-bad: the check failed for another reason"; exit 1; }
+	@echo "eco-clock-tree-bad: the check failed the swapped excepted leaf as expected"

@@ -216,7 +216,7 @@ SIGNOFF_STEPS := flow-slice flow-core flow-eco-slice flow-eco \
   signoff-slice signoff-core signoff-slice-eco signoff-core-eco eco-budget \
   ir-feed flat-timing scan-shift-slice scan-shift-core clock-slew-slice clock-slew-core \
   layout-slice layout-core xsim-final vt-share-final \
-  ir-feed-eco eco-flat-timing eco-scan-shift eco-clock-slew eco-port-check eco-xsim eco-vt-share
+  ir-feed-eco eco-flat-timing eco-scan-shift eco-clock-slew eco-port-check eco-clock-tree eco-xsim eco-vt-share
 
 .PHONY: signoff signoff-steps $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 signoff:
@@ -313,6 +313,8 @@ signoff-step-eco-clock-slew: signoff-step-flow-eco
 	@$(SIGNOFF_STEP) eco-clock-slew "$(VERDICT)" flow-eco -- $(SUBMAKE) eco-clock-slew
 signoff-step-eco-port-check: signoff-step-flow-eco
 	@$(SIGNOFF_STEP) eco-port-check "^ports: (pass|FAIL)" flow-eco -- $(SUBMAKE) eco-port-check
+signoff-step-eco-clock-tree: signoff-step-flow-eco
+	@$(SIGNOFF_STEP) eco-clock-tree "$(VERDICT)" flow-eco -- $(SUBMAKE) eco-clock-tree
 signoff-step-eco-xsim: signoff-step-flow-eco
 	@$(SIGNOFF_STEP) eco-xsim "$(VERDICT)" flow-eco -- $(SUBMAKE) xsim XSIM_NETLIST="$(ECO_NETLISTS)" \
 	  XSIM_ARGS="--work $(ECO)/checks/xsim/netlist"
