@@ -210,13 +210,14 @@ Every access is acknowledged, including one to an unmapped address: such a
 write has no effect and such a read returns zero. Writes to the read-only
 registers (``SLICE_STATUS``, ``VIEW_COUNT``, ``ID``) have no effect. At 50 MHz
 ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the one that
-launches ``reg_req``, and a whole access takes about six ``reg_clk`` cycles. ``reg_rdata`` is valid while
-``reg_ack`` is high after a read. After a write, ``reg_rdata`` shows the data of
-the last read that the ``clk`` domain performed, which may be a read that
-``reg_rst_n`` abandoned, or is unknown if there was none since power-up. It is
-zero while the port is in reset (see Resets). The request crosses to ``clk`` by a
-level handshake, so an access is done in the ``clk`` domain exactly once per request, and its
-acknowledgement comes back only after it has been done. ``reg_clk`` may stop
+launches ``reg_req``, and a whole access takes about six ``reg_clk`` cycles.
+``reg_rdata`` is valid while ``reg_ack`` is high after a read. After a write,
+``reg_rdata`` shows the data of the last read that the ``clk`` domain
+performed, which may be a read that ``reg_rst_n`` abandoned, or is unknown if
+there was none since power-up. It is zero while the port is in reset (see
+Resets). The request crosses to ``clk`` by a level handshake, so an access is
+done in the ``clk`` domain exactly once per request, and its acknowledgement
+comes back only after it has been done. ``reg_clk`` may stop
 while ``reg_req`` and ``reg_ack`` are low. These figures, and the promises that
 rest on the acknowledgement's delay, hold with ``clk`` at 1.11 GHz and
 ``reg_clk`` at 50 MHz.
@@ -456,8 +457,9 @@ Reset of one domain alone:
   finished when the reset takes effect is held, not acknowledged, until the
   core leaves reset, and is then done once on the reset state. An access that
   was done but whose acknowledgement had not yet crossed is acknowledged
-  normally. A map write stored in its SRAM or staging is done, also when the
-  slice stores it after the top's reset has taken effect.
+  normally. So is a map part that completed a word, whose word is in its SRAM,
+  also when a slice, whose reset takes effect two edges after the top's, stored
+  it after the top's reset took effect: no part is done twice.
 - ``reg_rst_n`` alone: ``reg_ack`` falls when the port's reset takes effect,
   and any access in flight is abandoned on the ``reg_clk`` side. If it had
   already been done in the ``clk`` domain it stays done. The ``clk`` domain,

@@ -1500,6 +1500,15 @@ touched. The ECO configurations ``signoff/dep_core_eco.toml`` and
 ``[frozen]`` table, and ``scripts/change_budget.py`` reads its figures and
 fails a level over its share.
 
+The ``[frozen]`` table of the core keeps the clock tree. Its except list names
+each east-strip leaf buffer whose loads the moved basis registers change, by
+its exact name, and nothing else of the tree. The sign-off command takes an
+excepted name out of its clock-tree comparison whole, cell and place included,
+so the own check ``make eco-clock-tree`` (``scripts/clock_tree.py``) compares
+the whole tree of both revisions: every tree cell keeps its cell, place,
+orientation and driver, excepted leaves included, no tree cell is added or
+removed, and the leaves whose loads change are exactly the ones excepted.
+
 RTL freeze
 ----------
 
@@ -1510,4 +1519,10 @@ multipliers by the plan's sizing rule and the trial synthesis record, the
 half-rate stream rule with ``RATE_ERROR``, and a reset and RUN register for
 each slice, whose reason is the flat-timing report of run 7. The RTL is frozen
 again at ``da7e6f1``. Every later change to ``rtl/`` must name its reason in
-its commit message: a report, a review finding or a failing test.
+its commit message: a report, a review finding or a failing test. One such
+change followed, at commit ``d3a66dc``: a map part that completed a word was
+done twice when ``rst_n`` met its write (the bench's staged sweep in
+``sweep_core`` fails on the RTL before it), so the register crossing takes the
+acknowledgement of such a write during its reset and the slice gates its SRAM
+write enables with its reset (Resets above). Both revisions were laid out
+again on it.
