@@ -457,9 +457,9 @@ Reset of one domain alone:
   finished when the reset takes effect is held, not acknowledged, until the
   core leaves reset, and is then done once on the reset state. An access that
   was done but whose acknowledgement had not yet crossed is acknowledged
-  normally. So is a map part that completed a word, whose word is in its SRAM,
-  also when a slice, whose reset takes effect two edges after the top's, stored
-  it after the top's reset took effect: no part is done twice.
+  normally. So is the last part of a map word that was stored in its SRAM,
+  also when a slice (reset two edges after the top) stored it after the top's
+  reset took effect: no part is done twice.
 - ``reg_rst_n`` alone: ``reg_ack`` falls when the port's reset takes effect,
   and any access in flight is abandoned on the ``reg_clk`` side. If it had
   already been done in the ``clk`` domain it stays done. The ``clk`` domain,

@@ -2,7 +2,7 @@
 # that a clock port reaches, with its cell, place, orientation and driver,
 # and the loads of each tree net (tree cells and sinks, as INSTANCE/PIN).
 #
-#   DATABASE=x.odb OUTPUT=tree.txt openroad -exit -no_splash scripts/clock_tree.tcl
+#   DATABASE=x.odb OUTPUT=tree.txt [CLOCK_PORTS="clk reg_clk"] openroad -exit -no_splash scripts/clock_tree.tcl
 #
 # A cell passes the clock on when its master is a buffer, inverter or clock
 # gate and the clock reaches its clock input (A, or CLK of a gate); every
@@ -27,7 +27,9 @@ proc output_iterm {inst} {
 }
 
 set queue {}
-foreach port {clk reg_clk} {
+set ports {clk reg_clk}
+if {[info exists ::env(CLOCK_PORTS)]} { set ports $::env(CLOCK_PORTS) }
+foreach port $ports {
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || $bterm eq ""} {
     puts "clock_tree: FAIL no port $port in $::env(DATABASE)"
@@ -51,14 +53,19 @@ while {[llength $queue]} {
     lappend loads "$name/$pin"
     if {[clock_input $master $pin]} {
       set outputs [output_iterm $inst]
-      if {[llength $outputs] != 1} {
+      if {[llength $outputs] > 1} {
         puts "clock_tree: FAIL $name ($master) has [llength $outputs] connected outputs"
         exit 1
       }
       lassign [$inst getLocation] x y
       puts $out "cell $name $master $x $y [$inst getOrient] $driver"
       incr cells
-      lappend queue [list [[lindex $outputs 0] getNet] $name]
+      if {[llength $outputs] == 1} {
+        lappend queue [list [[lindex $outputs 0] getNet] $name]
+      } else {
+        # a dummy load of the tree builder, with its output open
+        puts $out "loads $name"
+      }
     } else {
       incr sinks
     }
