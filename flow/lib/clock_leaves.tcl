@@ -3,8 +3,9 @@
 # The tree builder's sink clusters can leave a register far from its leaf
 # buffer, and the long leaf wire then breaks the 60 ps clock-pin slew at the
 # typical corner. Each register farther than the reach from its leaf buffer is
-# moved to the nearest leaf buffer of the same clock that has room, and only
-# the touched nets are routed again.
+# moved to the nearest leaf buffer of the same clock that has room (the same
+# clock port or clock gate, through as many inverters modulo 2), and only the
+# touched nets are routed again.
 read_db $::env(INPUT_DATABASE)
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
@@ -21,6 +22,30 @@ proc register_clock {iterm} {
   expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]}
 }
 
+# The clock that a clock net carries: the net at the top of its chain of
+# buffers and inverters (a clock port's net or a clock gate's output), and the
+# number of inverters on the way, modulo 2. A register may move only to a
+# leaf of the same clock, never to another gate's or to the inverted clock.
+proc clock_root {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} break
+    if {[string match "INV*" $master]} { set inversions [expr {1 - $inversions}] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || $input eq "" || [$input getNet] eq "NULL"} {
+      error "clock_leaves: [$driver getName] has no net on its input"
+    }
+    set net [$input getNet]
+  }
+  list [$net getName] $inversions
+}
+
 # Find the leaf buffers: clock buffers whose net reaches registers
 set leaves {}
 foreach net [$block getNets] {
@@ -35,7 +60,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver ne "" && $sinks > 0 && [string match "BUF*" [[$driver getMaster] getName]]} {
-    dict set leaves [$net getName] [list $driver [llength [$net getITerms]]]
+    dict set leaves [$net getName] [list $driver [llength [$net getITerms]] [clock_root $net]]
   }
 }
 puts "clock_leaves: [dict size $leaves] leaf nets"
@@ -48,7 +73,7 @@ set touched {}
 set moves 0
 set far 0
 dict for {name leaf} $leaves {
-  lassign $leaf driver count
+  lassign $leaf driver count root
   lassign [centre $driver] driver_x driver_y
   foreach iterm [[$block findNet $name] getITerms] {
     if {![register_clock $iterm]} continue
@@ -59,8 +84,8 @@ dict for {name leaf} $leaves {
     set best ""
     set best_distance $distance
     dict for {other candidate} $leaves {
-      lassign $candidate other_driver other_count
-      if {$other eq $name || $other_count >= $fanout_limit} continue
+      lassign $candidate other_driver other_count other_root
+      if {$other eq $name || $other_count >= $fanout_limit || $other_root ne $root} continue
       lassign [centre $other_driver] other_x other_y
       set other_distance [expr {hypot($x - $other_x, $y - $other_y) / $scale}]
       if {$other_distance < $best_distance} {
@@ -75,7 +100,7 @@ dict for {name leaf} $leaves {
     }
     $iterm disconnect
     $iterm connect [$block findNet $best]
-    dict set leaves $best [list [lindex [dict get $leaves $best] 0] [expr {[lindex [dict get $leaves $best] 1] + 1}]]
+    dict set leaves $best [lreplace [dict get $leaves $best] 1 1 [expr {[lindex [dict get $leaves $best] 1] + 1}]]
     lappend touched $name $best
     incr moves
     puts [format "clock_leaves: %s moved from %s (%.1f um) to %s (%.1f um)" \
