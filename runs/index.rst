@@ -392,3 +392,23 @@ sign-off deck's judged markers.
      - 0, 0
      - slice not recorded; core 2,372 (sign-off's cell area)
      - :doc:`030-release-1.3`
+   * - 39
+     - slice and core, both revisions
+     - ``make signoff`` from a clean checkout at ``d3a66dc`` (map parts done once across ``rst_n``): both slices fail sign-off, on four gain-word registers that the clock-leaf stage hung on other clocks (fixed in ``fa8c2af``) and on a tree branch with 20 late leaves on one net (slew 340 ps at FF, port skew 59.6 ps); stopped with the session
+     - slice +7.8
+     - not recorded
+     - slice +3.8
+     - not recorded
+     - slice 0 judged markers
+     - slice 4,016 (sign-off's cell area)
+     - :doc:`031-map-parts-layout`
+   * - 40
+     - slice
+     - tree stage on run 39's placement with the late-leaf move capped at 4 leaves a net: 4 moved, 28 of 32 late leaves stay late; not committed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`031-map-parts-layout`

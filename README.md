@@ -47,6 +47,38 @@ specification's late change) moves them, in the same order, to the southern
 
 ## Status
 
+**The RTL changed after release 1.3, and its layout is not signed off yet.**
+Commit `d3a66dc` makes every map part be done exactly once when `rst_n`
+meets its write: release 1.3's RTL stored a bad-map row or a slice's gain or
+coefficient word and then staged its last part a second time after the reset
+(see Known weaknesses). The bench's staged sweep (`sweep_core`) fails 9 times
+on the RTL before that commit and passes on it, and function, coverage and
+mutants pass at both levels (CI). Run 39
+([record](runs/031-map-parts-layout.rst)), `make signoff` from a clean
+checkout of `d3a66dc`, laid both levels out again; its slice failed sign-off
+on two faults of the slice flow that the new placement exposed:
+
+- The routed clock-leaf stage hung four gain-word registers on leaves of
+  other clocks, so the final slice netlist differs from its RTL (equiv, rtl,
+  gatesim, and power and drop, whose workload failed on it). Fixed in
+  `fa8c2af`: a register moves only to a leaf of its own clock; on run 39's
+  database the stage then moves none of them.
+- The tree stage moved 20 late leaves onto one upper net of 4 loads, whose
+  leaf inputs then reach 321 ps at SS and 340 ps at FF (data-slew limit
+  320 ps), and the slice's port skew is 59.6 ps against 45 ps. Open: the
+  tree builder left 32 leaves 20 to 58 ps after the registers' mean on this
+  placement, and capping the move at 4 leaves on one net (run 40, a trial of
+  the tree stage alone, not committed) left 28 of them late, so the slice's
+  tree stage needs another balance for them.
+
+No layout of the current RTL is signed off, so the I/O ECO's `[frozen]`
+except list still exempts the east-strip leaves by a pattern
+(`clkbuf_leaf_*_clock_region_east_out`): the leaves whose loads the ECO
+changes can be named only on the new base. The own check `make
+eco-clock-tree`, which keeps every tree cell's cell and place, excepted
+leaves included, fails on that pattern by design until the names replace
+it.
+
 **Release 1.3 is commit `230d211`.** Run 38
 ([record](runs/030-release-1.3.rst)) is `make signoff` from a clean
 checkout of that commit on 29 December 2026: it built both levels of both
@@ -218,6 +250,7 @@ the earlier runs, release 1.2's in run 31's.
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
 | SLVT share | `make vt-share ODB=...` | `make vt-share-bad` (CI) | 1.91% at most, both revisions |
 | Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | pass: every ECO port register within 10 um of its pin (farthest of 276 at 3.5 um); base on run 10 (farthest of 276 at 3.4 um) |
+| ECO clock tree: every tree cell keeps its cell, place, orientation and driver, excepted leaves included, and only the leaves that `[frozen]` except names change loads | `make eco-clock-tree` (a `make signoff` step from `0fbea8a`) | `make eco-clock-tree-bad` (CI) | not yet run on an ECO revision at its step; it fails by design while the except list holds a pattern (see Status). Tried on run 39's slice between its tree and global-route stages: 387 tree cells, one dummy load moved |
 | ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | pass: core 3.60% (553 of 15,359: 1 added, 22 resized, 530 moved), slice 0%; release 1.2 3.56% |
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
@@ -238,6 +271,16 @@ run 35's build. Earlier invocations from a clean checkout are runs 15, 21,
 24, 27 and 29 (records in [runs/index.rst](runs/index.rst)).
 
 ## Known weaknesses
+
+- Releases 1.0 to 1.3 (RTL frozen at `da7e6f1`) do a map part twice when
+  `rst_n` takes effect as its word is written: a bad-map row stored at the
+  edge at which the core's reset takes effect, or a slice gain or
+  coefficient word stored up to three edges after it (the slices are reset
+  two edges after the top), is in its SRAM while its last part is staged
+  again after the reset. The next part of another word then sets
+  `STAGE_ERROR`, and a load of the same word again in part order stores it
+  with the stale last part. Fixed in the RTL at `d3a66dc`, which no
+  release has yet.
 
 - Five mutants survive the bench, and no legal traffic shows them:
   - A constant bit of the log's column delay (`stage_column[n-1]` in
