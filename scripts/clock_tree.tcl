@@ -70,7 +70,7 @@ while {[llength $queue]} {
       incr sinks
     }
   }
-  puts $out "loads $driver [lsort $loads]"
+  puts $out "loads $driver [join [lsort $loads] { }]"
 }
 close $out
 puts "clock_tree: wrote $cells tree cells and $sinks sinks of $::env(DATABASE) to $::env(OUTPUT)"

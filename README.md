@@ -182,7 +182,7 @@ Closed: the specification ([doc/plan.rst](doc/plan.rst),
 of both levels, frozen again at `da7e6f1` after the change to three basis
 multipliers (see the plan, RTL freeze), the reference model and the
 self-checking testbench (12 runs at the core, 9 at the slice, all passing),
-coverage (core 99.54% of lines and 98.58% of branches, slice 99.20% and
+coverage (core 99.55% of lines and 98.60% of branches at `d3a66dc`, slice 99.20% and
 98.62%) and mutants (core 29 of 30 and 20 of 20, slice 28 of 30 and 18 of
 20). Across the runs every gain word of both energies of every slice and every
 reference entry of every stream is checked. The slice is signed off in both
