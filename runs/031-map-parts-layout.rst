@@ -23,8 +23,7 @@ Run 39: ``make signoff`` from a clean checkout of ``d3a66dc``
 It ran in a fresh clone in an empty build folder with the locked limits
 beside it and the defaults (8 threads a flow step, 12 for the core's
 detailed route, up to three steps side by side), on 29 and 30 December 2026
-from 21:14. The session's time ran out before its end (STOPPED_AT), so it
-has no summary; the rows that it wrote:
+from 21:14. STOPPED_TEXT
 
 .. code-block:: text
 
@@ -36,7 +35,13 @@ has no summary; the rows that it wrote:
    layout-slice        pass  [0 min] layout: PASS dep_slice: all checks passed / check: all passed
    flow-core           pass  [120 min] views: typ wrote 229 clock-to-output arcs at the earliest arrival
    flat-timing         pass  [5 min] flat_timing: PASS dep_core flat: setup at SS and hold at SS and FF met in func and shift, every net annotated
-CORE_ROWS
+   scan-shift-core     pass  [7 min] scan_shift: PASS dep_core: 20 chains of 86 to 965 flops traced and shifted
+   clock-slew-core     pass  [2 min] clock_slew: PASS dep_core: every clock-tree pin within the SDC's clock-path limit in every mode and corner
+   layout-core         pass  [1 min] layout: PASS dep_core: all checks passed / check: all passed
+   xsim-final          pass  [2 min] xsim_reset: PASS netlist: 882 clk cycles after rst_n, 808 after reg_rst_n, 0 unknown samples
+   vt-share-final      pass  [0 min] vt_share: PASS 2 inputs, highest SLVT share 2.77%
+   signoff-core        FAIL  [56 min] SIGNOFF FAIL dep_core-base (not signed off): 27 passed; failed: electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+   ir-feed             FAIL  [0 min] ir_feed: FAIL 2 problems on 2 nets
 
 The slice
 ~~~~~~~~~
@@ -104,7 +109,52 @@ committed; the run was stopped in the stage's timing repair.
 The core
 ~~~~~~~~
 
-CORE_TEXT
+The base core was built on run 39's slice views, so it inherits the slice's
+faults through the ``levels`` check; it is a trial of the core's flow on the
+new RTL, not a candidate.
+
+.. code-block:: text
+
+   tree stage      clock: 15 repeaters on the long wires of the distribution
+                   clock: clk, 2914 registers, mean 528.0 ps, 514.8 to 550.4 ps, skew 35.7 ps
+   global route    grt_hold: before: worst hold 5.54 ps, worst setup -36.02 ps, 91 pins over their slew limit
+                   after: worst hold 10.02 ps, worst setup 1.41 ps, 0 pins over; 42 cells added, 45 resized
+   closure         before: SS setup -31.9 ps (56 ends), FF hold +3.3 ps, slew over the limit at 49 pins (SS), 63 (FF)
+                   after:  SS setup +14.3 ps, FF hold +3.3 ps, slew over the limit at 44 pins (SS), 62 (FF)
+   SLVT            1071 of 107,122 standard cells (1.0%)
+   FAIL  electrical   slew/func/SS: 44 pins over; worst _11987_/A2 0.3275 ns (at most 0.32)
+                      slew/func/FF: 62 pins over; worst _11890_/A2 0.3505 ns
+   FAIL  levels       dep_slice: build/signoff/dep_slice-base/report.json says FAIL
+   ERROR record       runs/signoff.csv has no row for dep_core-base
+   PASS  ir           drop 0.56% VDD, 0.51% VSS
+   figures            setup_slack_ns=0.014258 hold_slack_ns=0.003416 power_mw=19.373
+
+Setup (+14.26 ps at SS) and hold (+3.42 ps at FF) are met, and flat timing,
+scan shift, the clock-path slew check, the layout check and the netlist
+simulation pass. The data slew is missed: the routed closure stage mended
+only 5 of the 49 pins at SS, where release 1.3 started its closure at 3
+and ended at 0. The pins are inputs of the core's logic (``_11890_/A2``,
+``_11950_/A2``); which nets they are, and why the global-route margin of
+10% left them, has not been read yet.
+
+The static drop passes here (0.56% on VDD, 0.51% on VSS, against 2.666%
+and 1.886% in every run since run 23), but not because the ``tool:`` fault
+is mended: the slices' power was not measured (their workload fails on the
+faulty slice netlist), so the analysis gave each slice 0 W
+(``"u_slice0" "0.0"`` in its script) and the core 19.4 mW in all. The own
+check ``ir-feed`` fails on exactly that (``the analysis gives u_slice0 no
+power``), as it should. The ``tool:`` rows stay until a run with the slices'
+power shows the drop again.
+
+The ECO revision
+~~~~~~~~~~~~~~~~
+
+The ECO stage moved the basis pins to 40.58 to 106.97 um and hung the 176
+basis registers on the east-strip leaves nearest them, each within 17.9 um:
+they left or joined the 13 leaves ``clknet_leaf_9`` to ``clknet_leaf_21`` of
+``clock_region_east_out`` (from the stage's log). Commit ``7c60154``'s
+``[frozen]`` except list names exactly these 13 leaf buffers.
+ECO_TEXT
 
 What is open
 ------------

@@ -6,11 +6,12 @@
 BASE.txt and ECO.txt are written by scripts/clock_tree.tcl. The ECO keeps the
 base's tree: every tree cell keeps its cell, place, orientation and driver,
 and no tree cell is added or removed. This holds for every cell, whatever the
-configuration's [frozen] except list names. The loads of a tree net may
-differ only for a tree cell that the except list names by its exact name, and
-every tree cell that it names must have changed loads, so the list and the
-layout agree. Patterns with * or ? in the list are taken to name registers
-and must match no tree cell.
+configuration's [frozen] except list names. A tree net's loads may change
+only by registers that the except list's patterns name (the moved registers,
+which leave one leaf and join another); any other load that leaves or joins
+a tree net fails. Every tree cell that the list names by its exact name must
+have changed loads, and a pattern in the list must match no tree cell, so
+the list says which leaves the ECO changes and nothing more.
 
 Prints 'clock_tree: PASS ...' or 'clock_tree: FAIL ...' and exits 1 on a
 failure or an input that cannot be read.
@@ -82,8 +83,10 @@ def main(argv):
         if name not in base_cells and name not in eco_cells:
             failures.append(f"tree net of {name} only in one revision")
     for name in changed:
-        if name not in named:
-            failures.append(f"loads of {name} changed, and the except list does not name it")
+        for load in sorted(set(base_loads[name]) ^ set(eco_loads[name])):
+            instance = load.rsplit("/", 1)[0].replace("\\", "")
+            if not any(fnmatch.fnmatchcase(instance, pattern) for pattern in patterns):
+                failures.append(f"load {load} of {name} changed, and no except pattern names it")
     for name in sorted(named):
         if name in base_cells and name not in changed:
             failures.append(f"{name} is excepted, but its loads did not change")
@@ -97,7 +100,8 @@ def main(argv):
         return 1
     moved = sum(len(set(base_loads[name]) ^ set(eco_loads[name])) for name in changed)
     print(f"clock_tree: PASS {len(base_cells)} tree cells keep cell, place, orientation and driver; "
-          f"{len(changed)} excepted leaves changed loads ({moved} load changes): {' '.join(changed)}")
+          f"{len(changed)} leaves changed loads, only by excepted registers ({moved} load changes): "
+          f"{' '.join(changed)}; excepted by name: {' '.join(sorted(n for n in named if n in base_cells))}")
     return 0
 
 

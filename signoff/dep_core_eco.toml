@@ -120,23 +120,22 @@ workload = "+test=workload +reg_ns=20"
 # buffers, the clock tree keeps its cells and places, and the outline and pin
 # order stay. Pins and placement move with the basis streams. The 176 basis
 # registers move up to 55 um south with their pins and are hung on the
-# existing east-strip leaf buffer nearest each, so the leaves that lose or
-# gain them change their sink lists. Excepted here: the basis registers
-# (placement) and, by exact name, the 13 leaf buffers whose sink lists the
-# ECO of run 39's base changes (clknet_leaf_9 to clknet_leaf_21 of the east
-# strip). The sign-off command takes an excepted name out of its clock-tree
-# comparison whole, so make eco-clock-tree holds every tree cell's cell,
-# place, orientation and driver, these leaves included, and fails unless
-# exactly these leaves change their sinks. A new base needs its own list.
+# existing east-strip leaf buffer nearest each. Excepted here: the basis
+# registers (their places and their leaves) and, by exact name, the 7
+# east-strip leaf buffers of run 39's base that clocked only basis registers
+# and clock none after the ECO; the sign-off command counts such a leaf as a
+# change of the tree, and counts a leaf that keeps other sinks, or gains
+# moved registers, under the registers' own exception. It takes an excepted
+# name out of its comparison whole, so make eco-clock-tree holds every tree
+# cell's cell, place, orientation and driver, these leaves included, and
+# fails on any load change but a basis register's. A new base needs its own
+# list: both checks fail on a name that matches no change.
 [frozen]
 start = "build/dep_core/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline", "pin_order"]
 except = ["u_output.basis_*",
-  "clkbuf_leaf_9_clock_region_east_out", "clkbuf_leaf_10_clock_region_east_out",
-  "clkbuf_leaf_11_clock_region_east_out", "clkbuf_leaf_12_clock_region_east_out",
-  "clkbuf_leaf_13_clock_region_east_out", "clkbuf_leaf_14_clock_region_east_out",
-  "clkbuf_leaf_15_clock_region_east_out", "clkbuf_leaf_16_clock_region_east_out",
-  "clkbuf_leaf_17_clock_region_east_out", "clkbuf_leaf_18_clock_region_east_out",
-  "clkbuf_leaf_19_clock_region_east_out", "clkbuf_leaf_20_clock_region_east_out",
-  "clkbuf_leaf_21_clock_region_east_out"]
-reason = "the moved basis registers (placement) and the sink lists of the 13 east-strip leaf buffers that they leave or join (statement of work, Late change); the leaves' cells and places are held by make eco-clock-tree"
+  "clkbuf_leaf_10_clock_region_east_out", "clkbuf_leaf_11_clock_region_east_out",
+  "clkbuf_leaf_12_clock_region_east_out", "clkbuf_leaf_13_clock_region_east_out",
+  "clkbuf_leaf_14_clock_region_east_out", "clkbuf_leaf_15_clock_region_east_out",
+  "clkbuf_leaf_16_clock_region_east_out"]
+reason = "the moved basis registers (places and leaves) and the 7 east-strip leaf buffers whose only sinks they were, which clock none after the ECO (statement of work, Late change); the leaves' cells and places are held by make eco-clock-tree"
