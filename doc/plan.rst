@@ -1501,13 +1501,17 @@ touched. The ECO configurations ``signoff/dep_core_eco.toml`` and
 fails a level over its share.
 
 The ``[frozen]`` table of the core keeps the clock tree. Its except list names
-each east-strip leaf buffer whose loads the moved basis registers change, by
-its exact name, and nothing else of the tree. The sign-off command takes an
-excepted name out of its clock-tree comparison whole, cell and place included,
-so the own check ``make eco-clock-tree`` (``scripts/clock_tree.py``) compares
-the whole tree of both revisions: every tree cell keeps its cell, place,
+the moved basis registers by a pattern and, each by its exact name, the
+east-strip leaf buffers that clocked only basis registers and clock none after
+the ECO, which the sign-off command counts as changes of the tree; a leaf that
+keeps other sinks or gains moved registers is counted under the registers'
+pattern. Nothing else of the tree is excepted. The command takes an excepted
+name out of its clock-tree comparison whole, cell and place included, so the
+own check ``make eco-clock-tree`` (``scripts/clock_tree.py``) compares the
+whole tree of both revisions: every tree cell keeps its cell, place,
 orientation and driver, excepted leaves included, no tree cell is added or
-removed, and the leaves whose loads change are exactly the ones excepted.
+removed, only registers that an except pattern names leave or join a tree
+net, and every leaf named in the list changes its loads.
 
 RTL freeze
 ----------

@@ -23,7 +23,9 @@ Run 39: ``make signoff`` from a clean checkout of ``d3a66dc``
 It ran in a fresh clone in an empty build folder with the locked limits
 beside it and the defaults (8 threads a flow step, 12 for the core's
 detailed route, up to three steps side by side), on 29 and 30 December 2026
-from 21:14. STOPPED_TEXT
+from 21:14. It was stopped at 02:08 on 30 December, three minutes into the ECO core's
+sign-off, so that this record could land within the session; it has no
+summary. The rows that it wrote:
 
 .. code-block:: text
 
@@ -42,6 +44,7 @@ from 21:14. STOPPED_TEXT
    vt-share-final      pass  [0 min] vt_share: PASS 2 inputs, highest SLVT share 2.77%
    signoff-core        FAIL  [56 min] SIGNOFF FAIL dep_core-base (not signed off): 27 passed; failed: electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
    ir-feed             FAIL  [0 min] ir_feed: FAIL 2 problems on 2 nets
+   flow-eco            pass  [71 min] views: typ wrote 229 clock-to-output arcs at the earliest arrival
 
 The slice
 ~~~~~~~~~
@@ -152,9 +155,54 @@ The ECO revision
 The ECO stage moved the basis pins to 40.58 to 106.97 um and hung the 176
 basis registers on the east-strip leaves nearest them, each within 17.9 um:
 they left or joined the 13 leaves ``clknet_leaf_9`` to ``clknet_leaf_21`` of
-``clock_region_east_out`` (from the stage's log). Commit ``7c60154``'s
-``[frozen]`` except list names exactly these 13 leaf buffers.
-ECO_TEXT
+``clock_region_east_out`` (from the stage's log). Seven of them (10 to 16)
+clocked only basis registers and clock none after the ECO.
+
+.. code-block:: text
+
+   eco      176 registers hung on another leaf, each within 17.9 um of its leaf
+            14656 nets of the other signals routed again along the base's guides; 0 routing violations
+   closure  before: SS setup +11.8 ps, FF hold +4.1 ps, slew over the limit at 0 pins (SS), 33 (FF)
+            after:  the same (no swap kept)
+
+The ECO revision keeps the base's data-slew misses at FF (33 pins). Its
+sign-off and own checks did not run to their end.
+
+Commit ``7c60154`` named the 13 leaf buffers in the ``[frozen]`` except
+list. ``signoff run signoff/dep_core_eco.toml --only frozen`` on run 39's
+ECO (in a checkout of ``88345aa`` beside run 39's build) failed:
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed, 81 s
+         fail listed: 6 frozen.except names that match no change: clkbuf_leaf_9_clock_region_east_out,
+              clkbuf_leaf_17_clock_region_east_out, ... and 1 more
+         note: clock_tree: frozen.except allows 183 changes
+
+The command counts as a change of the tree the 7 leaves that clock nothing
+after the ECO, and counts a leaf that keeps other sinks, or gains moved
+registers, under the registers' own exception (183 = 176 registers and 7
+leaves). Commit ``ab9ab0d`` names those 7, and the same run passes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 76 s
+         note: clock_tree: frozen.except allows 183 changes
+
+``make eco-clock-tree``'s script, run by hand on run 39's base and ECO
+databases with that list:
+
+.. code-block:: text
+
+   clock_tree: PASS 782 tree cells keep cell, place, orientation and driver; 13 leaves changed loads,
+               only by excepted registers (352 load changes): clkbuf_leaf_10_clock_region_east_out ...
+
+With one load of ``u_output.east_data`` taken off leaf 9 in the ECO's tree
+file it fails (``load u_output.east_data\[143\]$_DFF_P_/CLK of
+clkbuf_leaf_9_clock_region_east_out changed, and no except pattern names
+it``), and ``make eco-clock-tree-bad`` fails a hand-written ECO whose
+excepted leaf was swapped to SLVT. The ECO's own sign-off step of run 39
+ran on ``d3a66dc``'s configuration, with the pattern, and was stopped.
 
 What is open
 ------------

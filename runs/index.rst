@@ -394,7 +394,7 @@ sign-off deck's judged markers.
      - :doc:`030-release-1.3`
    * - 39
      - slice and core, both revisions
-     - ``make signoff`` from a clean checkout at ``d3a66dc`` (map parts done once across ``rst_n``): both slices fail sign-off, on four gain-word registers that the clock-leaf stage hung on other clocks (fixed in ``fa8c2af``) and on a tree branch with 20 late leaves on one net (slew 340 ps at FF, port skew 59.6 ps); stopped with the session
+     - ``make signoff`` from a clean checkout at ``d3a66dc`` (map parts done once across ``rst_n``): both slices fail sign-off, on four gain-word registers that the clock-leaf stage hung on other clocks (fixed in ``fa8c2af``) and on a tree branch with 20 late leaves on one net (slew 340 ps at FF, port skew 59.6 ps); the base core misses data slew at 62 pins at FF; stopped at 02:08 in the ECO core's sign-off
      - slice +7.8
      - not recorded
      - slice +3.8

@@ -71,15 +71,20 @@ on two faults of the slice flow that the new placement exposed:
   the tree stage alone, not committed) left 28 of them late, so the slice's
   tree stage needs another balance for them.
 
-The I/O ECO's `[frozen]` except list names, each by its exact name, the 13
-east-strip leaf buffers whose sink lists the ECO of run 39's base changes
-(176 basis registers moved between `clknet_leaf_9` and `clknet_leaf_21`),
-where it named every east-strip leaf by a pattern before. The sign-off
-command takes an excepted name out of its clock-tree comparison whole, so
-the own check `make eco-clock-tree` holds every tree cell's cell, place,
-orientation and driver, excepted leaves included, and fails unless exactly
-the named leaves change their sinks. A new base needs its own list: both
-checks fail otherwise.
+The I/O ECO's `[frozen]` except list names, each by its exact name, the 7
+east-strip leaf buffers that clock only basis registers in run 39's base
+and none after its ECO, which the sign-off command counts as changes of the
+tree, where it named every east-strip leaf by a pattern before; the 176
+moved basis registers stay excepted by `u_output.basis_*`. On run 39's ECO
+`signoff run --only frozen` passes with that list (6 of 6 items), and
+failed with the 13 leaves that the registers leave or join (6 names matched
+no change). The sign-off command takes an excepted name out of its
+clock-tree comparison whole, so the own check `make eco-clock-tree` holds
+every tree cell's cell, place, orientation and driver, excepted leaves
+included, and fails on any load change but a basis register's; on run 39's
+databases it passes (782 tree cells; 13 leaves change loads, 352 changes,
+all basis registers). A new base needs its own list: both checks fail on a
+name that matches no change.
 
 **Release 1.3 is commit `230d211`.** Run 38
 ([record](runs/030-release-1.3.rst)) is `make signoff` from a clean
@@ -252,7 +257,7 @@ the earlier runs, release 1.2's in run 31's.
 | Floorplan and scan targets at placement | `make floorplan-check` | `make floorplan-check-bad` (CI) | pass (CI) |
 | SLVT share | `make vt-share ODB=...` | `make vt-share-bad` (CI) | 1.91% at most, both revisions |
 | Port registers next to their pins | `make port-check-core`, `make eco-port-check` | `make port-check-core-bad` | pass: every ECO port register within 10 um of its pin (farthest of 276 at 3.5 um); base on run 10 (farthest of 276 at 3.4 um) |
-| ECO clock tree: every tree cell keeps its cell, place, orientation and driver, excepted leaves included, and only the leaves that `[frozen]` except names change loads | `make eco-clock-tree` (a `make signoff` step from `0fbea8a`) | `make eco-clock-tree-bad` (CI) | not yet run at its `make signoff` step. RUN39_ECO_TREE Tried on run 39's slice between its tree and global-route stages: 387 tree cells, one dummy load moved |
+| ECO clock tree: every tree cell keeps its cell, place, orientation and driver, excepted leaves included, and only the leaves that `[frozen]` except names change loads | `make eco-clock-tree` (a `make signoff` step from `0fbea8a`) | `make eco-clock-tree-bad` (CI) | not yet run at its `make signoff` step. Run by hand on run 39's base and ECO databases: pass, 782 tree cells unchanged, 13 leaves change loads, all by basis registers. Tried on run 39's slice between its tree and global-route stages: 387 tree cells, one dummy load moved |
 | ECO change budget from the `[frozen]` figures | `make eco-budget` | `make eco-budget-bad` (CI) | pass: core 3.60% (553 of 15,359: 1 added, 22 resized, 530 moved), slice 0%; release 1.2 3.56% |
 
 `make signoff` rebuilds both revisions to GDS and runs the sign-off command
