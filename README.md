@@ -70,6 +70,11 @@ on two faults of the slice flow that the new placement exposed:
   placement, and capping the move at 4 leaves on one net (run 40, a trial of
   the tree stage alone, not committed) left 28 of them late, so the slice's
   tree stage needs another balance for them.
+- The base core built on those slices meets setup (+14.26 ps) and hold
+  (+3.42 ps) but misses data slew on 44 pins at SS and 62 at FF (350.5 ps
+  against 320 ps), which release 1.3's closure had mended; not yet read.
+  Its drop analysis passes only because the slices' power was not measured
+  (0 W each); the own check `ir-feed` fails on that, as it should.
 
 The I/O ECO's `[frozen]` except list names, each by its exact name, the 7
 east-strip leaf buffers that clock only basis registers in run 39's base
