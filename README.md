@@ -79,8 +79,7 @@ on two faults of the slice flow that the new placement exposed:
 The I/O ECO's `[frozen]` except list names, each by its exact name, the 7
 east-strip leaf buffers that clock only basis registers in run 39's base
 and none after its ECO, which the sign-off command counts as changes of the
-tree, where it named every east-strip leaf by a pattern before; the 176
-moved basis registers stay excepted by `u_output.basis_*`. On run 39's ECO
+tree; the 176 moved basis registers are excepted by `u_output.basis_*`. On run 39's ECO
 `signoff run --only frozen` passes with that list (6 of 6 items), and
 failed with the 13 leaves that the registers leave or join (6 names matched
 no change). The sign-off command takes an excepted name out of its
