@@ -1,9 +1,11 @@
 # dep_slice timing repair after the clock tree
 
-# Bring late leaves of the tree up to the registers' mean, because the
-# registers at the ports must be clocked within 30 ps of it
+# Split the branches of the tree with late leaves, because the registers at
+# the ports must be clocked within 45 ps of the registers' mean. Branches of
+# at most 8 leaves stay whole: each split loads the net above with one more
+# buffer and makes that net's other branches later.
 set_propagated_clock [all_clocks]
-advance_late_leaves 20e-12
+split_late_branches 20e-12 8
 
 # Hang the SRAM clock pins on the register tree ahead of the flops. The SRAMs
 # need about 50 ps of hold on their inputs, and an early clock gives it

@@ -219,20 +219,16 @@ proc tree_input {inst} {
   return ""
 }
 
-# Move each leaf buffer whose registers are clocked more than tolerance
-# seconds after the registers' mean to the ancestor net of the tree that
-# brings them nearest the mean. The tree builder leaves a few leaves at the
-# end of long wires, and the registers at the ports must stay near the mean.
-proc advance_late_leaves {tolerance} {
+# Mean lateness (s) of each leaf buffer's registers against the registers'
+# mean, as a dict from the leaf buffer's name
+proc leaf_lateness {} {
   estimate_parasitics -placement
   set mean [register_mean_arrival]
   set register_pins {}
   foreach pin [register_clock_pins] {
-    dict set register_pins [get_full_name $pin] $pin
+    dict set register_pins [get_full_name $pin] 1
   }
-
-  # Find the leaf buffers and their registers' mean arrival
-  set leaves {}
+  set lateness {}
   foreach inst [[ord::get_db_block] getInsts] {
     set input [tree_input $inst]
     if {$input eq "" || [$input getNet] eq "NULL"} continue
@@ -241,8 +237,7 @@ proc advance_late_leaves {tolerance} {
     set arrivals {}
     foreach load [[$output getNet] getITerms] {
       if {![$load isInputSignal]} continue
-      set name [[$load getInst] getName]/[[$load getMTerm] getName]
-      set pin [get_pins -quiet $name]
+      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
       if {$pin eq "" || ![dict exists $register_pins [get_full_name $pin]]} continue
       set arrival [pin_arrival $pin]
       if {$arrival ne ""} {
@@ -250,63 +245,127 @@ proc advance_late_leaves {tolerance} {
       }
     }
     if {![llength $arrivals]} continue
-    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    if {$late > $tolerance} {
-      lappend leaves [list $inst $input $late]
-    }
+    dict set lateness [$inst getName] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
   }
+  return $lateness
+}
 
-  # Move each late leaf up its own branch
-  set moved {}
-  foreach leaf $leaves {
-    lassign $leaf inst input late
-    set here [pin_arrival [get_pins [$inst getName]/[[$input getMTerm] getName]]]
-    set best [list [expr {abs($late)}] ""]
-    set net [$input getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
+# Centre (dbu) of the given instances
+proc centre_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+
+# Place a cell with its centre at a point (the next legalization moves it
+# onto a site)
+proc place_centred {inst point} {
+  lassign $point x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Split the branch nets of the tree whose leaf buffers are clocked late.
+# The tree builder puts each branch buffer in the middle of its region, so
+# where the registers crowd at one end of a region a branch drives many
+# leaves over long wires and its leaves are late. A branch with a leaf more
+# than tolerance seconds after the registers' mean and with more than
+# min_leaves leaves is cut in two halves across the longer side of its
+# leaves: the branch buffer moves to the centre of the first half, and a
+# copy of it on the same input net, at the centre of the second half,
+# drives the second. A split is kept only if it brings the branch's latest
+# leaf nearer the mean without putting its earliest further before the mean
+# than the latest was after it. Moving leaves up the tree instead loads the
+# upper nets, whose other branches then come late (run 39).
+proc split_late_branches {tolerance min_leaves {rounds 2}} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set lateness [leaf_lateness]
+    set branches {}
+    dict for {name late} $lateness {
+      set inst [$block findInst $name]
+      dict lappend branches [[[tree_input $inst] getNet] getName] $inst
+    }
+    set splits {}
+    dict for {net_name leaves} $branches {
+      set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {dict get $lateness [$leaf getName]}]]
+      if {$latest <= $tolerance || [llength $leaves] <= $min_leaves} continue
+      set net [$block findNet $net_name]
       set driver ""
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
-      if {$driver eq ""} break
-      set up [tree_input $driver]
-      if {$up eq "" || [$up getNet] eq "NULL"} break
-      set net [$up getNet]
-      set there [pin_arrival [get_pins [$driver getName]/[[$up getMTerm] getName]]]
-      set error [expr {abs($late - ($here - $there))}]
-      if {$error < [lindex $best 0]} {
-        set best [list $error $net]
-      }
-    }
-    if {[lindex $best 1] eq ""} continue
-    set old [$input getNet]
-    $input disconnect
-    $input connect [lindex $best 1]
-    lappend moved [list $inst $input $old $late]
-  }
+      if {$driver eq "" || [tree_input $driver] eq ""} continue
 
-  # Keep the moves that brought the leaves nearer the mean
-  estimate_parasitics -placement
-  set mean [register_mean_arrival]
-  set kept 0
-  foreach move $moved {
-    lassign $move inst input old late
-    set arrivals {}
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$load isInputSignal]} continue
-      set pin [get_pins -quiet [[$load getInst] getName]/[[$load getMTerm] getName]]
-      if {$pin eq "" || ![dict exists $register_pins [get_full_name $pin]]} continue
-      lappend arrivals [pin_arrival $pin]
+      # Halves across the longer side of the leaves' extent
+      set points [lmap leaf $leaves {centre_of [list $leaf]}]
+      set xs [lmap point $points {lindex $point 0}]
+      set ys [lmap point $points {lindex $point 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set order {}
+      foreach leaf $leaves point $points {
+        lappend order [list $leaf [lindex $point $axis]]
+      }
+      set order [lsort -integer -index 1 $order]
+      set half [expr {[llength $order] / 2}]
+      set first [lmap pair [lrange $order 0 [expr {$half - 1}]] {lindex $pair 0}]
+      set second [lmap pair [lrange $order $half end] {lindex $pair 0}]
+
+      set old_place [$driver getLocation]
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+      set copy_net [odb::dbNet_create $block ${net_name}_split]
+      $copy_net setSigType CLOCK
+      [tree_input $copy] connect [[tree_input $driver] getNet]
+      [$copy findITerm Y] connect $copy_net
+      place_centred $driver [centre_of $first]
+      place_centred $copy [centre_of $second]
+      foreach leaf $second {
+        set input [tree_input $leaf]
+        $input disconnect
+        $input connect $copy_net
+      }
+      lappend splits [list $driver $old_place $leaves $latest $copy $copy_net $second $net]
     }
-    set now [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    if {abs($now) < abs($late)} {
-      incr kept
-      puts [format "clock: %s moved to %s, its registers %.1f ps after the mean instead of %.1f" \
-        [$inst getName] [[$input getNet] getName] [expr {1e12 * $now}] [expr {1e12 * $late}]]
-    } else {
-      $input disconnect
-      $input connect $old
+    if {![llength $splits]} break
+
+    set lateness [leaf_lateness]
+    set kept 0
+    foreach split $splits {
+      lassign $split driver old_place leaves latest copy copy_net second net
+      set values [lmap leaf $leaves {dict get $lateness [$leaf getName]}]
+      set now [tcl::mathfunc::max {*}$values]
+      set earliest [tcl::mathfunc::min {*}$values]
+      if {$now < $latest && $earliest > -$latest} {
+        incr kept
+        puts [format "clock: round %d, %s split, its %d leaves %.1f to %.1f ps from the mean instead of at most %.1f" \
+          $round [$driver getName] [llength $leaves] [expr {1e12 * $earliest}] [expr {1e12 * $now}] [expr {1e12 * $latest}]]
+        continue
+      }
+      puts [format "clock: round %d, %s split undone, its latest leaf %.1f ps from the mean instead of %.1f" \
+        $round [$driver getName] [expr {1e12 * $now}] [expr {1e12 * $latest}]]
+      lassign $old_place x y
+      $driver setLocation $x $y
+      foreach leaf $second {
+        set input [tree_input $leaf]
+        $input disconnect
+        $input connect $net
+      }
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
     }
+    puts "clock: round $round, [llength $splits] late branches, $kept split"
   }
-  puts "clock: [llength $leaves] late leaves, $kept moved"
+  set values [dict values [leaf_lateness]]
+  puts [format "clock: leaves %.1f to %.1f ps from the registers' mean" \
+    [expr {1e12 * [tcl::mathfunc::min {*}$values]}] [expr {1e12 * [tcl::mathfunc::max {*}$values]}]]
 }
