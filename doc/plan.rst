@@ -607,6 +607,25 @@ wire of at most about 50 um, well under 200 ps. Each side of the boundary is
 given half of the period: the slice's ports have 450 ps of input and output
 delay in ``func`` and 5 ns in ``shift``, with minima of 0.
 
+The slice's clock tree is the tree builder's H-tree over the registers (a
+root, two levels of branch buffers and about 110 leaf buffers), with the five
+SRAM clock pins hung on it about 50 ps ahead of the registers' mean. Its port
+registers must be clocked within 45 ps of that mean at every corner. The
+builder puts each branch buffer in the middle of its region, so where the
+registers crowd at one end of a region a branch drives many leaves over long
+wires and its far leaves come late: on run 41's placement two branches of 24
+and 12 leaves, at the slice's north end, left leaves up to 58.2 ps after the
+mean. The tree stage (``split_late_branches`` in ``flow/lib/clock.tcl``)
+cuts each branch with a leaf more than 20 ps late and more than 8 leaves into
+two halves across the longer side of its leaves, each driven by a copy of
+the branch buffer at its centre on the branch's own input net, in up to two
+rounds, and keeps a split only if the branch's latest leaf comes nearer the
+mean. On that placement it split three branches and left the leaves 23.7 ps
+before to 31.4 ps after the mean (placement estimate). Moving the late
+leaves up onto an upper net instead, as the stage did up to run 39, put 20
+leaf inputs on one net: they reached 340 ps of slew at FF and the port skew
+59.6 ps.
+
 Slices route on M1 to M5 and carry power on M1 to M5, with their supply pins on
 M5 straps. The top routes signals on M1 to M7 and carries power on M8 and M9
 straps, which drop to the slices' M5 pins and to its own rails. The static IR

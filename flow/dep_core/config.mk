@@ -52,11 +52,6 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
-# Repair data slews to 15% under the cells' limit of 320 ps. The repair
-# judges wires by the placement and global-route estimates, and on run 39's
-# routed core the extracted wires of high-fanout select nets gave up to
-# 350.5 ps at FF (62 pins over) where the estimate had them under 320 ps.
-export SLEW_MARGIN = 15
 # Let the legalizer move a buffer that repair left over a slice out to a
 # channel or strip, up to half a slice away, in every stage that legalizes
 export LEGALIZER_REACH = -max_displacement {1200 400}
