@@ -1004,12 +1004,19 @@ them (run records, Run 18). Two stages of the project's own therefore follow the
   routes it globally again, repairs hold to the same 10 ps, legalizes only
   the new buffers with every other cell locked, routes their nets and writes
   the database that detailed routing reads. Ahead of the hold repair it
-  repairs setup to 10 ps and then every net within 10% of its slew limit
-  (``GRT_SLEW_MARGIN``), not only those over it: routing read a net of 32
-  register inputs, 50 um from its driver over M2 and M3, 7% above the
-  global-route estimate (325 against 303 ps at FF), and the routed core
-  then failed the 320 ps data-pin limit at FF on 8 pins (run records,
-  Run 34).
+  repairs every net within 25% of its slew limit (``GRT_SLEW_MARGIN``), not
+  only those over it, then setup to 10 ps, which the slew repair costs
+  (to -101.5 ps on run 39's placement), and then any net that the setup
+  repair left over its limits. Routing reads the slew of
+  a long net well above the global-route estimate: a net of 32 register
+  inputs, 50 um from its driver over M2 and M3, 7% above it (325 against
+  303 ps at FF), and the routed core then failed the 320 ps data-pin limit
+  at FF on 8 pins with a margin of 0 (run records, Run 34); with 10%, two
+  select nets of 103 and 56 inputs read 1.3 to 1.8 times their estimate
+  (up to 350.5 ps at FF, 62 pins over, run records, Run 39), their far
+  pins behind 116 ps of resistive wire. The flow's SDC therefore also
+  limits data nets to 32 loads (``set_max_fanout``, in the flow's SDC
+  only), so that every repair splits such nets.
 - After the routed closure swaps, ``flow/dep_core/hold_buffers.tcl`` takes
   every endpoint within 3 ps of its hold check at FF on extracted wires,
   where its setup at SS can pay, and puts one BUFx2 for each 7 ps it lacks

@@ -55,18 +55,21 @@ foreach inst [$block getInsts] {
   dict set known [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup first, to its own margin. The flow's stage ends its setup repair
-# near zero on the routes that it holds, and the same database in a new
-# session read 20 to 60 ps worse whenever the grid or the placement changed
-# a little (run 22), as its hold did in run 17.
+# Slews first: repair_design mends every net within GRT_SLEW_MARGIN percent
+# of its slew limit, since detailed routing adds to the estimate of global
+# route. In run 32 two nets of 36 register inputs each, 50 um from their
+# driver, read 302 ps at global route and 325 ps routed at FF, against the
+# 320 ps of the registers' data pins; in run 39 two select nets of 103 and
+# 56 inputs read 1.3 to 1.8 times their estimate (350.5 ps). The slew
+# repair costs setup (to -101.5 ps on run 39's placement with a margin of
+# 25%), so setup is repaired after it, to its own margin. The flow's stage
+# ends its setup repair near zero on the routes that it holds, and the same
+# database in a new session read 20 to 60 ps worse whenever the grid or the
+# placement changed a little (run 22), as its hold did in run 17.
 # Buffers are not removed: in run 23 the repair took a buffer out of the scan
 # enable's tree to speed a flow-only path, and left 94 scan inputs on one
-# BUFx5 at 356 ps of slew. repair_design then mends any net that the repair
-# left over its slew or capacitance limit, or within GRT_SLEW_MARGIN percent
-# of its slew limit: detailed routing adds to the estimate of global route,
-# and in run 32 two nets of 36 register inputs each, 50 um from their
-# driver, read 302 ps at global route and 325 ps routed at FF, against the
-# 320 ps of the registers' data pins.
+# BUFx5 at 356 ps of slew. repair_design then runs once more, without a
+# margin, for any net that the setup repair left over its limits.
 proc slew_violations {} {
   sta::with_output_to_variable report {
     report_check_types -max_slew -violators -format end
@@ -75,8 +78,11 @@ proc slew_violations {} {
 }
 if {[info exists ::env(GRT_SETUP_MARGIN)] && $::env(GRT_SETUP_MARGIN) ne ""} {
   puts [format "grt_hold: before: %d pins over their slew limit" [slew_violations]]
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
+  puts [format "grt_hold: after slew repair: worst setup %.2f ps, %d pins over their slew limit" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [slew_violations]]
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  repair_design -verbose
   puts [format "grt_hold: after setup repair: worst setup %.2f ps, %d pins over their slew limit" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [slew_violations]]
 }
