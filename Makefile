@@ -267,8 +267,8 @@ $(CORE)/4_cts.odb: $(CORE)/3_place.odb $(addprefix flow/dep_core/,clock.tcl cloc
     flow/lib/clock.tcl flow/lib/scan.tcl $(CORE_FLOW_SDC)
 	$(ORFS_CORE) do-cts
 
-# Global route with repair, then slew repair to 25%
-# under the limits and hold repair to 10 ps again in a session of its own on
+# Global route with repair, then slew repair to 25% under the limits, setup
+# repair to 10 ps and hold repair to 10 ps again in a session of its own on
 # a fresh global route (flow/dep_core/grt_hold.tcl), which writes the
 # database that detailed routing reads
 $(CORE)/5_1_grt.odb: $(CORE)/4_cts.odb flow/dep_core/legalize.tcl flow/dep_core/output_buffers.tcl \
