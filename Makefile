@@ -267,6 +267,10 @@ $(CORE)/4_cts.odb: $(CORE)/3_place.odb $(addprefix flow/dep_core/,clock.tcl cloc
     flow/lib/clock.tcl flow/lib/scan.tcl $(CORE_FLOW_SDC)
 	$(ORFS_CORE) do-cts
 
+# The legalizer's reach at the core, as flow/dep_core/config.mk gives it to
+# the flow's stages
+CORE_LEGALIZER_REACH := -max_displacement {1200 400}
+
 # Global route with repair, then slew repair to 25% under the limits, setup
 # repair to 10 ps and hold repair to 10 ps again in a session of its own on
 # a fresh global route (flow/dep_core/grt_hold.tcl), which writes the
@@ -277,6 +281,7 @@ $(CORE)/5_1_grt.odb: $(CORE)/4_cts.odb flow/dep_core/legalize.tcl flow/dep_core/
 	mv $@ $(CORE)/5_1_grt_flow.odb
 	$(ANALYSIS) INPUT_DATABASE=$(CORE)/5_1_grt_flow.odb OUTPUT_DATABASE=$@ SDC_FILE=$(CORE)/5_1_grt.sdc \
 	  SLOW_LIB_FILES="$(CORE_SLOW_LIBS)" FAST_LIB_FILES="$(CORE_FAST_LIBS)" GRT_SETUP_MARGIN=10 GRT_HOLD_MARGIN=10 GRT_SLEW_MARGIN=25 \
+	  LEGALIZER_REACH='$(CORE_LEGALIZER_REACH)' \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(HOLD_ROUTING) \
 	  $(OPENROAD) flow/dep_core/grt_hold.tcl > $(CORE)/logs/5_1_hold.log || \
 	  { tail -5 $(CORE)/logs/5_1_hold.log; exit 1; }

@@ -23,6 +23,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(INPUT_DATABASE)
 source $::env(FLOW_LIB)/routed_edit.tcl
+# The slew repair can put a repeater over a slice, which must move out to a
+# channel or strip, beyond the legalizer's default reach (run 42)
+source [file join [file dirname [info script]] legalize.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set block [ord::get_db_block]

@@ -3,9 +3,10 @@
 # Split the branches of the tree with late leaves, because the registers at
 # the ports must be clocked within 45 ps of the registers' mean. Branches of
 # at most 8 leaves stay whole: each split loads the net above with one more
-# buffer and makes that net's other branches later.
+# buffer and makes that net's other branches later. The branch buffers stay
+# 3.5 um clear of the SRAMs: their 2 um halo and then more than a row.
 set_propagated_clock [all_clocks]
-split_late_branches 20e-12 8
+split_late_branches 20e-12 8 3.5
 
 # Hang the SRAM clock pins on the register tree ahead of the flops. The SRAMs
 # need about 50 ps of hold on their inputs, and an early clock gives it

@@ -272,6 +272,37 @@ proc place_centred {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# Move a cell's centre out of every macro's box grown by clearance (dbu), to
+# the nearest point outside it. The rows next to an SRAM's halo have a rail
+# with no via stack to the straps over the halo's width, so a strong cell
+# there sees the drop of a long rail: a branch buffer on the first row above
+# the coefficient SRAM read 1.48% on VSS against the slice's 0.6% (run 42).
+proc keep_clear_of_macros {inst clearance} {
+  set macros {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {[[$other getMaster] isBlock]} {
+      lappend macros [$other getBBox]
+    }
+  }
+  lassign [centre_of [list $inst]] x y
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach box $macros {
+      set left [expr {[$box xMin] - $clearance}]
+      set right [expr {[$box xMax] + $clearance}]
+      set bottom [expr {[$box yMin] - $clearance}]
+      set top [expr {[$box yMax] + $clearance}]
+      if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+      set exits [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  place_centred $inst [list $x $y]
+}
+
 # Split the branch nets of the tree whose leaf buffers are clocked late.
 # The tree builder puts each branch buffer in the middle of its region, so
 # where the registers crowd at one end of a region a branch drives many
@@ -280,12 +311,14 @@ proc place_centred {inst point} {
 # min_leaves leaves is cut in two halves across the longer side of its
 # leaves: the branch buffer moves to the centre of the first half, and a
 # copy of it on the same input net, at the centre of the second half,
-# drives the second. A split is kept only if it brings the branch's latest
-# leaf nearer the mean without putting its earliest further before the mean
-# than the latest was after it. Moving leaves up the tree instead loads the
+# drives the second; each stays clearance um clear of the macros. A split
+# is kept only if it brings the branch's latest leaf nearer the mean
+# without putting its earliest further before the mean than the latest was
+# after it. Moving leaves up the tree instead loads the
 # upper nets, whose other branches then come late (run 39).
-proc split_late_branches {tolerance min_leaves {rounds 2}} {
+proc split_late_branches {tolerance min_leaves clearance {rounds 2}} {
   set block [ord::get_db_block]
+  set clearance [expr {round($clearance * [$block getDbUnitsPerMicron])}]
   for {set round 1} {$round <= $rounds} {incr round} {
     set lateness [leaf_lateness]
     set branches {}
@@ -329,6 +362,8 @@ proc split_late_branches {tolerance min_leaves {rounds 2}} {
       [$copy findITerm Y] connect $copy_net
       place_centred $driver [centre_of $first]
       place_centred $copy [centre_of $second]
+      keep_clear_of_macros $driver $clearance
+      keep_clear_of_macros $copy $clearance
       foreach leaf $second {
         set input [tree_input $leaf]
         $input disconnect
