@@ -613,18 +613,23 @@ SRAM clock pins hung on it about 50 ps ahead of the registers' mean. Its port
 registers must be clocked within 45 ps of that mean at every corner. The
 builder puts each branch buffer in the middle of its region, so where the
 registers crowd at one end of a region a branch drives many leaves over long
-wires and its far leaves come late: on run 41's placement two branches of 24
-and 12 leaves, at the slice's north end, left leaves up to 58.2 ps after the
-mean. The tree stage (``split_late_branches`` in ``flow/lib/clock.tcl``)
-cuts each branch with a leaf more than 20 ps late and more than 8 leaves into
-two halves across the longer side of its leaves, each driven by a copy of
-the branch buffer at its centre on the branch's own input net, in up to two
-rounds, and keeps a split only if the branch's latest leaf comes nearer the
-mean. On that placement it split three branches and left the leaves 23.7 ps
-before to 31.4 ps after the mean (placement estimate). Moving the late
-leaves up onto an upper net instead, as the stage did up to run 39, put 20
-leaf inputs on one net: they reached 340 ps of slew at FF and the port skew
-59.6 ps.
+wires and its far leaves come late: on run 39's placement (which runs 41
+and 42 repeat) two branches of 24 and 12 leaves, at the slice's north end,
+left leaves up to 58.2 ps after the mean. The tree stage
+(``split_late_branches`` in ``flow/lib/clock.tcl``) cuts each branch with a
+leaf more than 20 ps late and more than 8 leaves into two halves across the
+longer side of its leaves, each driven by a copy of the branch buffer at its
+centre on the branch's own input net, in up to two rounds, and keeps a split
+only if the branch's latest leaf comes nearer the mean. On that placement it
+splits three branches and leaves the leaves 23.8 ps before to 32.3 ps after
+the mean (placement estimate). Moving the late leaves up onto an upper net
+instead, as the stage did up to run 39, put 20 leaf inputs on one net: they
+reached 340 ps of slew at FF and the port skew 59.6 ps.
+
+A split buffer stays 3.5 um clear of the SRAMs (their 2 um halo and more
+than a row). The lower rail of the first row above an SRAM's halo has no via
+stack to the M5 straps over the halo's width, and a branch buffer placed on
+it read 1.48% of drop on VSS against the slice's 0.6% (run 42).
 
 Slices route on M1 to M5 and carry power on M1 to M5, with their supply pins on
 M5 straps. The top routes signals on M1 to M7 and carries power on M8 and M9

@@ -303,6 +303,23 @@ proc keep_clear_of_macros {inst clearance} {
   place_centred $inst [list $x $y]
 }
 
+# Two halves of a set of leaf buffers, across the longer side of their extent
+proc halves {leaves} {
+  set points [lmap leaf $leaves {centre_of [list $leaf]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order {}
+  foreach leaf $leaves point $points {
+    lappend order [list $leaf [lindex $point $axis]]
+  }
+  set order [lsort -integer -index 1 $order]
+  set half [expr {[llength $order] / 2}]
+  list [lmap pair [lrange $order 0 [expr {$half - 1}]] {lindex $pair 0}] \
+    [lmap pair [lrange $order $half end] {lindex $pair 0}]
+}
+
 # Split the branch nets of the tree whose leaf buffers are clocked late.
 # The tree builder puts each branch buffer in the middle of its region, so
 # where the registers crowd at one end of a region a branch drives many
@@ -339,20 +356,27 @@ proc split_late_branches {tolerance min_leaves clearance {rounds 2}} {
       }
       if {$driver eq "" || [tree_input $driver] eq ""} continue
 
-      # Halves across the longer side of the leaves' extent
-      set points [lmap leaf $leaves {centre_of [list $leaf]}]
-      set xs [lmap point $points {lindex $point 0}]
-      set ys [lmap point $points {lindex $point 1}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-      set order {}
-      foreach leaf $leaves point $points {
-        lappend order [list $leaf [lindex $point $axis]]
+      # The late leaves go to the copy, and the others stay on the branch
+      # buffer, which stays in place. If every leaf is late, the branch is
+      # cut in halves across the longer side of the leaves' extent.
+      set first {}
+      set late_leaves {}
+      foreach leaf $leaves {
+        if {[dict get $lateness [$leaf getName]] > $tolerance / 2} {
+          lappend late_leaves $leaf
+        } else {
+          lappend first $leaf
+        }
       }
-      set order [lsort -integer -index 1 $order]
-      set half [expr {[llength $order] / 2}]
-      set first [lmap pair [lrange $order 0 [expr {$half - 1}]] {lindex $pair 0}]
-      set second [lmap pair [lrange $order $half end] {lindex $pair 0}]
+      if {[llength $first]} {
+        set second $late_leaves
+        set copy_place [centre_of $second]
+        set driver_place ""
+      } else {
+        lassign [halves $leaves] first second
+        set copy_place [centre_of $second]
+        set driver_place [centre_of $first]
+      }
 
       set old_place [$driver getLocation]
       set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
@@ -360,9 +384,11 @@ proc split_late_branches {tolerance min_leaves clearance {rounds 2}} {
       $copy_net setSigType CLOCK
       [tree_input $copy] connect [[tree_input $driver] getNet]
       [$copy findITerm Y] connect $copy_net
-      place_centred $driver [centre_of $first]
-      place_centred $copy [centre_of $second]
-      keep_clear_of_macros $driver $clearance
+      if {$driver_place ne ""} {
+        place_centred $driver $driver_place
+        keep_clear_of_macros $driver $clearance
+      }
+      place_centred $copy $copy_place
       keep_clear_of_macros $copy $clearance
       foreach leaf $second {
         set input [tree_input $leaf]
