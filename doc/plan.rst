@@ -616,15 +616,21 @@ registers crowd at one end of a region a branch drives many leaves over long
 wires and its far leaves come late: on run 39's placement (which runs 41
 and 42 repeat) two branches of 24 and 12 leaves, at the slice's north end,
 left leaves up to 58.2 ps after the mean. The tree stage
-(``split_late_branches`` in ``flow/lib/clock.tcl``) cuts each branch with a
-leaf more than 20 ps late and more than 8 leaves into two halves across the
-longer side of its leaves, each driven by a copy of the branch buffer at its
-centre on the branch's own input net, in up to two rounds, and keeps a split
-only if the branch's latest leaf comes nearer the mean. On that placement it
-splits three branches and leaves the leaves 23.8 ps before to 32.3 ps after
-the mean (placement estimate). Moving the late leaves up onto an upper net
-instead, as the stage did up to run 39, put 20 leaf inputs on one net: they
-reached 340 ps of slew at FF and the port skew 59.6 ps.
+(``split_late_branches`` in ``flow/lib/clock.tcl``) splits each branch with
+a leaf more than 20 ps late and more than 8 leaves, in up to two rounds: a
+copy of the branch buffer on the branch's own input net, at the centre of
+the branch's late leaves (more than 10 ps after the mean), drives them, and
+the branch buffer keeps its place and its other leaves. A branch whose
+leaves are all late is cut in two halves across the longer side of its
+leaves instead, the branch buffer and its copy each at the centre of its
+half. A split is kept only if the branch's latest leaf comes nearer the
+mean. On that placement the stage splits three branches and leaves the
+leaves 24.0 ps before to 25.1 ps after the mean (placement estimate). Cutting
+every split branch in halves (run 42) took a leaf that was not late, with
+the map's read-data port registers, away with the far half, and the slice
+missed its port skew at SS by 5 ps (50.0 ps). Moving the late leaves up
+onto an upper net instead, as the stage did up to run 39, put 20 leaf
+inputs on one net: they reached 340 ps of slew at FF and the port skew 59.6 ps.
 
 A split buffer stays 3.5 um clear of the SRAMs (their 2 um halo and more
 than a row). The lower rail of the first row above an SRAM's halo has no via
