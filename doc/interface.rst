@@ -210,7 +210,9 @@ Every access is acknowledged, including one to an unmapped address: such a
 write has no effect and such a read returns zero. Writes to the read-only
 registers (``SLICE_STATUS``, ``VIEW_COUNT``, ``ID``) have no effect. At 50 MHz
 ``reg_ack`` rises at the fourth rising edge of ``reg_clk`` after the one that
-launches ``reg_req``, and a whole access takes about six ``reg_clk`` cycles.
+launches ``reg_req``, and no earlier than the sixth after the edge that raised
+``reg_ack`` for the previous access; a whole access takes about six
+``reg_clk`` cycles.
 ``reg_rdata`` is valid while ``reg_ack`` is high after a read. After a write,
 ``reg_rdata`` shows the data of the last read that the ``clk`` domain
 performed, which may be a read that ``reg_rst_n`` abandoned, or is unknown if
