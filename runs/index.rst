@@ -412,3 +412,73 @@ sign-off deck's judged markers.
      - not routed
      - not recorded
      - :doc:`031-map-parts-layout`
+   * - 41
+     - slice
+     - ``make signoff`` from a clean checkout at ``652460e`` (late slice branches split in halves): stopped at the slice's tree stage, leaves -23.7 to 31.4 ps from the mean
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`032-slice-tree-core-slew`
+   * - 42
+     - slice and core
+     - ``make signoff`` from a clean checkout at ``f79213a``, resumed at ``a0e89fb`` and ``b6e1e20`` for changes of the core's flow alone: the slice passes equiv, rtl, gatesim and clocks (port skew 37.9 ps) and fails its drop (1.48% on VSS at a split buffer above an SRAM); the core stopped in its global-route stage (DPL-0036)
+     - slice +9.3
+     - 0
+     - slice +4.9
+     - not recorded
+     - slice passes the deck
+     - slice 3,973 (sign-off's cell area)
+     - :doc:`032-slice-tree-core-slew`
+   * - 43
+     - core
+     - global-route stage on run 39's core with the fanout limit: slew repair after setup leaves -97.6 ps; slew repair first, then setup: +8.2 ps, hold +10.11 ps, 0 pins over
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+     - not routed
+     - not recorded
+     - :doc:`032-slice-tree-core-slew`
+   * - 44
+     - slice and core
+     - ``make signoff`` at ``f1a0173`` in run 42's folder (split buffers clear of the SRAMs; the global-route stage in the flow's reach): the slice passes its drop and fails port skew (50.0 ps at SS); the core's global-route stage ends at setup +10.00 ps, hold +10.07 ps, 0 pins over; stopped in the core's detailed route
+     - slice +8.6
+     - 0
+     - slice +6.1
+     - not recorded
+     - slice passes the deck
+     - slice 3,985 (sign-off's cell area)
+     - :doc:`032-slice-tree-core-slew`
+   * - 45
+     - core
+     - global-route stage of ``f1a0173`` on run 42's core: the repeater legalized, setup -12.98 ps, hold +10.02 ps, 0 pins over; stopped in detailed routing
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+     - not routed
+     - not recorded
+     - :doc:`032-slice-tree-core-slew`
+   * - 46
+     - slice
+     - ``make final-slice views-slice`` at ``2ff8e3f`` on run 42's placement (late leaves to the copy, the others stay), then the sign-off command's clocks and ir groups: leaves -24.0 to 25.1 ps from the mean; clocks pass (port skew 31.4 ps at SS), drop passes (0.588% on VDD, limit 0.6%); the other groups not run
+     - slice +5.2 (closure)
+     - 0
+     - slice +6.6 (closure, FF)
+     - 0
+     - not judged
+     - not recorded
+     - :doc:`032-slice-tree-core-slew`
+   * - 47
+     - slice and core
+     - ``make signoff`` from a clean checkout at ``92791b5``: in progress
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - :doc:`033-map-parts-signoff`

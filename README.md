@@ -53,28 +53,34 @@ meets its write: release 1.3's RTL stored a bad-map row or a slice's gain or
 coefficient word and then staged its last part a second time after the reset
 (see Known weaknesses). The bench's staged sweep (`sweep_core`) fails 9 times
 on the RTL before that commit and passes on it, and function, coverage and
-mutants pass at both levels (CI). Run 39
-([record](runs/031-map-parts-layout.rst)), `make signoff` from a clean
-checkout of `d3a66dc`, laid both levels out again; its slice failed sign-off
-on two faults of the slice flow that the new placement exposed:
+mutants pass at both levels (CI). Laying that RTL out again exposed faults of
+the flow at both levels (runs 39 to 46, records
+[031](runs/031-map-parts-layout.rst) and
+[032](runs/032-slice-tree-core-slew.rst)):
 
-- The routed clock-leaf stage hung four gain-word registers on leaves of
-  other clocks, so the final slice netlist differs from its RTL (equiv, rtl,
-  gatesim, and power and drop, whose workload failed on it). Fixed in
-  `fa8c2af`: a register moves only to a leaf of its own clock; on run 39's
-  database the stage then moves none of them.
-- The tree stage moved 20 late leaves onto one upper net of 4 loads, whose
-  leaf inputs then reach 321 ps at SS and 340 ps at FF (data-slew limit
-  320 ps), and the slice's port skew is 59.6 ps against 45 ps. Open: the
-  tree builder left 32 leaves 20 to 58 ps after the registers' mean on this
-  placement, and capping the move at 4 leaves on one net (run 40, a trial of
-  the tree stage alone, not committed) left 28 of them late, so the slice's
-  tree stage needs another balance for them.
-- The base core built on those slices meets setup (+14.26 ps) and hold
-  (+3.42 ps) but misses data slew on 44 pins at SS and 62 at FF (350.5 ps
-  against 320 ps), which release 1.3's closure had mended; not yet read.
-  Its drop analysis passes only because the slices' power was not measured
-  (0 W each); the own check `ir-feed` fails on that, as it should.
+- Slice, routed clock-leaf stage: it hung four gain-word registers on leaves
+  of other clocks (equiv, rtl and gatesim failed). Fixed in `fa8c2af`; the
+  slices of runs 42 and 44 pass equiv, rtl and gatesim.
+- Slice, tree stage: the tree builder leaves two branches at the slice's
+  north end with leaves up to 58 ps after the registers' mean. Moving the
+  late leaves up the tree overloaded an upper net (run 39: port skew
+  59.6 ps, limit 45 ps). Splitting the late branches (a copy of the branch
+  buffer) passed the port skew (run 42: 37.9 ps) but put a copy on an SRAM's
+  badly fed row (drop 1.48% on VSS, limit 0.6%); kept clear of the SRAMs,
+  the drop passes and the port skew misses by 5 ps (run 44: 50.0 ps at SS,
+  on a leaf that was not late but went with the far half). `2ff8e3f` moves
+  only the late leaves to the copy: on run 42's placement (run 46, sign-off
+  groups `clocks` and `ir` alone) the port skew is 31.4 ps and the drop
+  0.588% on VDD (limit 0.6%, a thin margin).
+- Core, data slew: run 39's 62 misses at FF (350.5 ps, limit 320 ps) are
+  on two select nets of 103 and 56 loads whose routed slews are 1.3 to 1.6
+  times the global-route estimate. The flow's SDC now limits data nets to
+  32 loads (`a0e89fb`), and the global-route stage repairs slews to 25%
+  under the limit before it repairs setup (`f79213a`, `b6e1e20`), with the
+  flow's legalizer reach (`f1a0173`). On run 44's core the stage ends at
+  setup +10.00 ps, hold +10.07 ps and no pin over its slew limit at global
+  route, and its routed data slew has not been measured yet (run 44 was
+  stopped in detailed routing).
 
 The I/O ECO's `[frozen]` except list names, each by its exact name, the 7
 east-strip leaf buffers that clock only basis registers in run 39's base
