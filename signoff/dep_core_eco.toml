@@ -121,8 +121,8 @@ workload = "+test=workload +reg_ns=20"
 # order stay. Pins and placement move with the basis streams. The 176 basis
 # registers move up to 55 um south with their pins and are hung on the
 # existing east-strip leaf buffer nearest each. Excepted here: the basis
-# registers (their places and their leaves) and, by exact name, the 7
-# east-strip leaf buffers of run 39's base that clocked only basis registers
+# registers (their places and their leaves) and, by exact name, the 6
+# east-strip leaf buffers of run 47's base that clocked only basis registers
 # and clock none after the ECO; the sign-off command counts such a leaf as a
 # change of the tree, and counts a leaf that keeps other sinks, or gains
 # moved registers, under the registers' own exception. It takes an excepted
@@ -134,8 +134,7 @@ workload = "+test=workload +reg_ns=20"
 start = "build/dep_core/6_final.odb"
 keep = ["ports", "clock_tree", "logic", "outline", "pin_order"]
 except = ["u_output.basis_*",
-  "clkbuf_leaf_10_clock_region_east_out", "clkbuf_leaf_11_clock_region_east_out",
-  "clkbuf_leaf_12_clock_region_east_out", "clkbuf_leaf_13_clock_region_east_out",
-  "clkbuf_leaf_14_clock_region_east_out", "clkbuf_leaf_15_clock_region_east_out",
-  "clkbuf_leaf_16_clock_region_east_out"]
-reason = "the moved basis registers (places and leaves) and the 7 east-strip leaf buffers whose only sinks they were, which clock none after the ECO (statement of work, Late change); the leaves' cells and places are held by make eco-clock-tree"
+  "clkbuf_leaf_7_clock_region_east_out", "clkbuf_leaf_8_clock_region_east_out",
+  "clkbuf_leaf_9_clock_region_east_out", "clkbuf_leaf_10_clock_region_east_out",
+  "clkbuf_leaf_11_clock_region_east_out", "clkbuf_leaf_12_clock_region_east_out"]
+reason = "the moved basis registers (places and leaves) and the 6 east-strip leaf buffers whose only sinks they were, which clock none after the ECO (statement of work, Late change); the leaves' cells and places are held by make eco-clock-tree"
