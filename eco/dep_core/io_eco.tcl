@@ -58,16 +58,32 @@ set moving {}
 foreach flop $flops {
   dict set moving [$flop getName] 1
 }
+# A leaf whose own sinks lie farther than twice the reach from it takes no
+# register: its net is long already, and the load of the moved registers
+# lands on its far pins. In run 48 a split buffer of the core's tree, whose
+# two far registers stood 66 um north of it at 49 ps of clock slew at TT,
+# took 16 basis registers, and those far pins rose to 72.6 ps (limit 60).
 set leaves {}
 set room {}
+set span_limit [expr {2.0 * $reach * $scale}]
 dict for {name entry} [clock_leaves [lindex [dict keys $clocks] 0]] {
-  lassign [inst_center [lindex $entry 0]] x y
+  set driver [lindex $entry 0]
+  lassign [inst_center $driver] x y
   if {$x < $left - round(15.0 * $scale)} continue
   set staying 0
+  set span 0
   foreach iterm [[$block findNet $name] getITerms] {
-    if {[is_register_clock $iterm] && ![dict exists $moving [[$iterm getInst] getName]]} {
-      incr staying
-    }
+    set inst [$iterm getInst]
+    if {$inst eq $driver || ![$iterm isInputSignal]} continue
+    if {[dict exists $moving [$inst getName]]} continue
+    incr staying [is_register_clock $iterm]
+    lassign [inst_center $inst] sink_x sink_y
+    set span [expr {max($span, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  if {$span > $span_limit} {
+    puts [format "eco: leaf %s left out, its sinks reach %.1f um from it (at most %.1f)" \
+      $name [microns $span] [microns $span_limit]]
+    continue
   }
   dict set leaves $name $entry
   dict set room $name [expr {$::env(CLOCK_LEAF_FANOUT) - $staying}]
