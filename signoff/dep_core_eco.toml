@@ -121,7 +121,7 @@ workload = "+test=workload +reg_ns=20"
 # order stay. Pins and placement move with the basis streams. The 176 basis
 # registers move up to 55 um south with their pins and are hung on the
 # existing east-strip leaf buffer nearest each. Excepted here: the basis
-# registers (their places and their leaves) and, by exact name, the 6
+# registers (their places and their leaves) and, by exact name, the 5
 # east-strip leaf buffers of run 47's base that clocked only basis registers
 # and clock none after the ECO; the sign-off command counts such a leaf as a
 # change of the tree, and counts a leaf that keeps other sinks, or gains
@@ -136,5 +136,5 @@ keep = ["ports", "clock_tree", "logic", "outline", "pin_order"]
 except = ["u_output.basis_*",
   "clkbuf_leaf_7_clock_region_east_out", "clkbuf_leaf_8_clock_region_east_out",
   "clkbuf_leaf_9_clock_region_east_out", "clkbuf_leaf_10_clock_region_east_out",
-  "clkbuf_leaf_11_clock_region_east_out", "clkbuf_leaf_12_clock_region_east_out"]
-reason = "the moved basis registers (places and leaves) and the 6 east-strip leaf buffers whose only sinks they were, which clock none after the ECO (statement of work, Late change); the leaves' cells and places are held by make eco-clock-tree"
+  "clkbuf_leaf_11_clock_region_east_out"]
+reason = "the moved basis registers (places and leaves) and the 5 east-strip leaf buffers whose only sinks they were, which clock none after the ECO (statement of work, Late change); the leaves' cells and places are held by make eco-clock-tree"
