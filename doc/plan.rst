@@ -1499,7 +1499,11 @@ to its pin against the 900.9 - 450 - 27 = 424 ps left inside, and an input has
 900.9 - 405 - 27 = 469 ps to reach its register. The registers of
 a basis stream move up to 55 um south with their pins. Each one is hung on the
 existing east-strip leaf buffer nearest its new place, which keeps it within
-18 um of its leaf, and its scan enable is driven from one of the spare buffers
+18 um of its leaf. A leaf whose own sinks lie farther than twice that from
+it takes none: its net is long already, and the moved registers' load lands
+on its far pins (in run 48 a split buffer of the core's tree, with two
+registers 66 um away, took 16 and those two pins reached 72.6 ps of clock
+slew at TT, limit 60 ps). Its scan enable is driven from one of the spare buffers
 placed in the east strip for this purpose, so that no new cell is needed. The
 moved cells are legalized with every other cell locked, and their nets are
 routed again globally in an incremental session, which gives them new
