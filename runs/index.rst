@@ -474,11 +474,41 @@ sign-off deck's judged markers.
      - :doc:`032-slice-tree-core-slew`
    * - 47
      - slice and core
-     - ``make signoff`` from a clean checkout at ``92791b5``: in progress
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
+     - ``make signoff`` from a clean checkout at ``92791b5`` (core sign-offs at ``de18549``): both slices signed off; base core flow, flat timing, scan shift, clock-path slew, layout, xsim and vt-share pass; ECO stopped by hand; the machine stopped during the base core's sign-off (every group that had ended passed but the ``tool:`` drop)
+     - slice +5.2, core +13.9
+     - 0
+     - slice +6.6, core +3.6 (closure)
+     - 0
+     - slice passes the deck; core not ended
+     - slice 3,956 (sign-off's cell area)
+     - :doc:`033-map-parts-signoff`
+   * - 48
+     - core
+     - the core on run 46's slice (run 47's base to the byte), then the I/O ECO: 158 registers re-hung, ``clkbuf_split_0`` among the leaves; the ECO's sign-off fails clock-pin slew (72.6 ps at TT, limit 60) besides the ``tool:`` drop
+     - ECO +5.8 (closure)
+     - 0
+     - ECO +5.8 (closure, FF)
+     - 0
+     - not ended
+     - not recorded
+     - :doc:`033-map-parts-signoff`
+   * - 49
+     - core
+     - the ECO of ``9f15dff`` (leaf rule) on run 48's base: ``clkbuf_split_0`` left out, 159 registers re-hung, leaves 7 to 11 emptied; lost when the machine stopped in detailed routing
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`033-map-parts-signoff`
+   * - 50
+     - slice and core
+     - ``make signoff`` from a clean checkout at ``7d5e0e7``, release 1.4 (158 min): 25 of 27 steps pass, both slices signed off, both cores fail only on the ``tool:`` drop and the record, every own check passes in both revisions
+     - slice +5.2, core +13.9, ECO +11.5
+     - 0
+     - slice +6.6, core +5.3, ECO +6.6 (FF)
+     - 0
+     - 0 judged markers at every level
+     - slice 3,956, core 2,335 (sign-off's cell area)
      - :doc:`033-map-parts-signoff`
