@@ -5,16 +5,17 @@ Nagano-DEP integration
 core area is inset by 1.08 um on every side. Four copies of the hardened
 slice ``dep_slice`` stand in a row along the south edge. A 50 um strip along
 the north edge holds the top's logic and its two bad-map SRAMs, and a 15 um
-strip runs down the east edge. Release 1.3 (commit ``230d211``) holds the
+strip runs down the east edge. Release 1.4 (commit ``7d5e0e7``) holds the
 block routed to GDS with its hand-off views in both revisions, built and
-judged from a clean checkout in run 38 (run records, Run 38). It is not
+judged from a clean checkout in run 50 (run records, Run 50). It is not
 signed off, because its static drop is still open (a fault of the drop
 analysis; Nagano-DEP, What is closed and what is open). Every figure on this
-page is run 38's unless it names another run. Releases 1.0 (``9196e3e``, run
-27), 1.1 (``cd4ef5e``, run 29) and 1.2 (``0876ef6``, run 31) have the same
-pins and budgets and older tree stages; release 1.0's ECO basis pins lie at
-y = 51.552 to 106.968 um, those of releases 1.1 and 1.2 where release 1.3's
-do.
+page is run 50's unless it names another run. Releases 1.0 (``9196e3e``, run
+27), 1.1 (``cd4ef5e``, run 29), 1.2 (``0876ef6``, run 31) and 1.3
+(``230d211``, run 38) have the same pins and budgets, the RTL before the
+map-part change of ``d3a66dc`` and older flow stages; their ECO basis pins
+lie at y = 51.552 (release 1.0) or 58.560 (releases 1.1 to 1.3) to
+106.968 um.
 
 This page gives you what you need to place and time the block on the chip.
 The ports and protocols themselves are in :doc:`interface`.
@@ -38,11 +39,10 @@ Partitions and floorplan). Signals are routed on M1 to M7, and power is
 carried on M8 and M9. The abstract obstructs every layer from M1 to M9 over
 the whole outline, so no chip wire can cross the block.
 
-.. image:: images/dep_core_route_run35.png
+.. image:: images/dep_core_route_run50.png
    :width: 90%
 
-The picture is the routed base core of run 35, which run 38 built again to
-the same DEF, byte for byte: the four slices at the south, the
+The picture is the routed base core of run 50: the four slices at the south, the
 bad-map SRAMs upright at the top of the north strip above the channels
 between slices 0 and 1 and between slices 2 and 3, and the east strip.
 
@@ -50,7 +50,7 @@ Pins
 ----
 
 Coordinates are in um from the block's lower-left corner and give the outer
-edges of the first and last pin shape in the abstracts of run 38 (base and
+edges of the first and last pin shape in the abstracts of run 50 (base and
 ECO revision). Each bus is
 placed lowest bit first, south to north on the west and east edges and west
 to east on the north edge. The M4 pins are 0.24 x 0.024 um and the M5 pins
@@ -87,9 +87,9 @@ In the ECO revision the 176 basis pins move, in the same order and on M4, to
 the southern 45% of the east edge (below y = 108.97 um). Every other pin stays
 where it is.
 
-In the ECO revision of runs 29, 31 and 38 the basis pins take y = 58.560 to 106.968 um
-in the same order, stream 0 lowest (stream 0 from 58.560 to 70.488, stream 1
-from 70.752 to 82.632, stream 2 from 82.896 to 94.824, stream 3 from 95.088
+In the ECO revision of run 50 the basis pins take y = 64.080 to 106.968 um
+in the same order, stream 0 lowest (stream 0 from 64.080 to 74.616, stream 1
+from 74.832 to 85.416, stream 2 from 85.632 to 96.216, stream 3 from 96.432
 to 106.968 um), 44 pins a stream on the M4 tracks, closer than the base's
 0.48 um.
 
@@ -107,7 +107,7 @@ Scan shift runs both clocks at 100 MHz. The register port crosses to ``clk``
 inside the block, so treat the two clocks as asynchronous.
 
 The views give the following clock insertion delays at the registers of run
-38. The insertion covers all 3,001 register clock pins of both clocks (2,912
+50. The insertion covers all 3,003 register clock pins of both clocks (2,914
 on ``clk``), so the low end of each spread is the ``reg_clk`` tree. The mean
 arrival is that of ``clk`` alone, midway between early and late, and it is the
 figure the port budgets count from.
@@ -115,17 +115,17 @@ figure the port budgets count from.
 =========  ===================  ==============  ============================  ============================
 Corner     Mean insertion (ps)  Spread (ps)     Mean arrival of ``clk`` (ps)  ECO: mean arrival, spread
 =========  ===================  ==============  ============================  ============================
-slow (SS)  522.1                159.5 to 555.0  497.1                         500.4 ps, 159.7 to 570.6 ps
-typ (TT)   395.8                123.1 to 429.3  377.4                         379.7 ps, 123.3 to 439.5 ps
-fast (FF)  325.3                103.0 to 359.3  310.8                         312.6 ps, 103.1 to 368.3 ps
+slow (SS)  472.0                152.3 to 497.4  449.2                         452.7 ps, 152.7 to 514.0 ps
+typ (TT)   358.3                116.1 to 385.3  341.6                         344.2 ps, 116.4 to 398.3 ps
+fast (FF)  295.3                96.2 to 323.8   282.0                         284.2 ps, 96.4 to 335.4 ps
 =========  ===================  ==============  ============================  ============================
 
 Balance the chip's registers that launch the samples and capture the basis
 words against the ``clk`` pin's arrival plus this mean. Any difference comes
 off the port budgets below. The core's own port registers stand within 10 um
-of their pins (3.4 um in run 10's check of the base, 3.5 um in run 38's
-check of the ECO revision), and their port skew is 22.3 ps against 45 ps in
-the base and 32.7 ps in the ECO revision, whose moved registers hang on the
+of their pins (3.4 um in run 10's check of the base, 3.9 um in run 50's
+check of the ECO revision), and their port skew is 14.8 ps against 45 ps in
+the base and 29.8 ps in the ECO revision, whose moved registers hang on the
 frozen tree's east-strip leaves.
 
 Each clock pin drives one root buffer (``BUFx12f``) just inside the edge. The
@@ -136,10 +136,10 @@ Clock-path transition). Your clock edge at the pin must be at least as sharp
 as that driver gives. The views were written without a driving cell, so they
 start from an ideal edge at the clock pin, and your driver's slew is not in
 their insertion. Inside the block every register clock pin is within
-33.0 ps at TT in the base and 48.4 ps in the ECO revision (60 ps allowed;
+49.3 ps at TT in the base and 52.1 ps in the ECO revision (60 ps allowed;
 release 1.0: 81 and 86 pins over), and every pin of the tree is within the
-SDC's clock-path transition limit (the project's own check: at most 54.6 ps
-at SS and 50.0 ps at TT in the base, 64.2 and 50.0 ps in the ECO revision).
+SDC's clock-path transition limit (the project's own check: at most 65.2 ps
+at SS and 54.2 ps at TT in the base, 65.1 and 54.2 ps in the ECO revision).
 Release 1.2 had three repeaters over it (up to 80.3 ps at SS).
 
 Port budgets
@@ -226,19 +226,19 @@ grid drops before the pins comes on top.
 
 The specification allows a static drop of 2% per rail in total, of which
 1.4% is the core's grid and 0.6% lies inside a slice, with each SRAM counted
-at 3 mW. At the workload the block draws 177.67 mW at TT (177.68 mW in
+at 3 mW. At the workload the block draws 176.70 mW at TT (176.72 mW in
 the ECO revision). The slices meet
-their 0.6% (0.40%, run 38).
+their 0.6% (0.588% on VDD, 0.436% on VSS; release 1.3's slice 0.40%).
 
 The core's drop sign-off is open. The sign-off analysis attaches each slice's
 whole current at the middle of its M5 pin shapes, where the slice does not
 draw it, and gives 3.57% on VDD and 3.96% on VSS with the straps 10 um apart
-(runs 10 and 21) and 2.67% and 1.89% with the straps 5 um apart (runs 23,
-24, 27, 29, 31 and 38). The project's own feed check stands in for it. On
+(runs 10 and 21) and 2.66% and 1.88% with the straps 5 um apart (runs 23,
+24, 27, 29, 31, 38 and 50). The project's own feed check stands in for it. On
 its conservative bound it gave 1.517% on VDD and 1.994% on VSS on run 10's
-older grid, over the 1.4% share, and gives 0.755% and 0.896% (0.754% and 0.894% in
-the ECO revision) on the grid with the straps 5 um apart (run 31: 0.776%
-and 0.797%; run 27: 0.783% and 0.949%). The reasons are given in
+older grid, over the 1.4% share, and gives 1.040% and 0.877% (1.039% and 0.877% in
+the ECO revision) on the grid with the straps 5 um apart (run 38: 0.755%
+and 0.896%; run 31: 0.776% and 0.797%; run 27: 0.783% and 0.949%). The reasons are given in
 Nagano-DEP, What is closed and what is open. Until the sign-off analysis
 passes, the core's share rests on the project's own check alone.
 
@@ -283,7 +283,7 @@ What the models leave out (plan, Timing views):
 - Each clocked output has a second clock-to-output arc at its earliest
   arrival, marked with ``sdf_cond "earliest"``, for hold. Your timer takes the
   later arc for setup. The arcs carry no derate, so your timer applies its
-  own. At SS the earliest arrival is up to 41.3 ps before the latest.
+  own. At SS the earliest arrival is up to 43.7 ps before the latest (43.4 ps in the ECO revision).
 - The SDC used for the views sets no driving cell, so every input, the clock
   pins included, sees an ideal edge, and each clock pin's load is one lumped
   capacitance.
@@ -299,16 +299,16 @@ The ECO revision is made by a scripted stage on the routed base core, and
 every figure of it comes from its own run.
 
 =============================  ========================  ======================================
-Item                           Base (run 38)             ECO (run 38)
+Item                           Base (run 50)             ECO (run 50)
 =============================  ========================  ======================================
 Basis pins                     middle of the east edge,  southern 45% of the east edge, same
-                               y 76.080 to 166.104 um    order, on M4, y 58.560 to 106.968 um
+                               y 76.080 to 166.104 um    order, on M4, y 64.080 to 106.968 um
 Other pins                     as in Pins                unchanged
 Budgets in ``func``            samples 315 ps in,        samples 405 ps in,
                                basis 360 ps out          basis 450 ps out
 Other budgets, drivers, loads  as in Port budgets        unchanged
-Cells changed                  none                      553 of the top's 15,359 standard cells
-                                                         (3.60%) and none of a slice's,
+Cells changed                  none                      529 of the top's 15,472 standard cells
+                                                         (3.42%) and none of a slice's,
                                                          against 5% and 2%
 Clock tree                     built by the flow         frozen, and a new or moved register
                                                          joins an existing leaf
@@ -317,5 +317,5 @@ Signal wiring                  the base's route          every signal net routed
                                                          base's placement and global routes,
                                                          clock wires kept (since ``f43bc56``,
                                                          run 26)
-Slice                          built in run 38           the base slice
+Slice                          built in run 50           the base slice
 =============================  ========================  ======================================

@@ -1535,7 +1535,7 @@ Run 35). The hold that the swap would have given is then the routed hold
 stage's: one BUFx2 at a register's scan input in run 36.
 
 The specification allows the ECO to add, resize or move at most 5% of the
-top's standard cells (760 of 15,197) and 2% of each slice's. The slice is not
+top's standard cells (773 of run 50's 15,472) and 2% of each slice's. The slice is not
 touched. The ECO configurations ``signoff/dep_core_eco.toml`` and
 ``signoff/dep_slice_eco.toml`` hold the layout against the base with a
 ``[frozen]`` table, and ``scripts/change_budget.py`` reads its figures and
